@@ -19,8 +19,12 @@ views: $(foreach corner,slow typical fast,$(FLOW_VIEWS)/$(FLOW_TOP)_$(corner).li
 $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/3_place_detail.odb flow/cts.tcl flow/port_clock.tcl $(FLOW_BACKEND)
 	$(OPENROAD) -log $(FLOW_LOGS)/4_1_cts.log flow/cts.tcl
 
+# Port registers balanced again on global routes
+$(FLOW_BUILD)/5_0_balance.odb: $(FLOW_BUILD)/4_cts.odb flow/balance_groute.tcl flow/port_clock.tcl $(FLOW_BACKEND)
+	$(OPENROAD) -log $(FLOW_LOGS)/5_0_balance.log flow/balance_groute.tcl
+
 # Global route, repair and the gate to detailed routing
-$(FLOW_BUILD)/5_1_groute.odb: $(FLOW_BUILD)/4_cts.odb flow/global_route.tcl $(FLOW_BACKEND)
+$(FLOW_BUILD)/5_1_groute.odb: $(FLOW_BUILD)/5_0_balance.odb flow/global_route.tcl $(FLOW_BACKEND)
 	$(OPENROAD) -log $(FLOW_LOGS)/5_1_groute.log flow/global_route.tcl
 
 # Detailed route

@@ -2,6 +2,9 @@
 
 source flow/common.tcl
 
+# How the clock-tree and global-route stages balance the port registers (see flow/cts.tcl)
+set port_balance [expr {[info exists ::env(FLOW_PORT_BALANCE)] ? $::env(FLOW_PORT_BALANCE) : "groups"}]
+
 # Typical views, for clock slew and the hand-off
 set typical_libs [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_LVT_TT_nldm_2*.lib*]]
 set typical_slvt_libs [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_SLVT_TT_nldm_2*.lib*]]

@@ -80,21 +80,36 @@ while {1} {
   if {!$raised} break
 }
 
-# Sharpen slow clock edges and balance the port registers (trial, off by default)
-# With FLOW_PORT_BALANCE=1 the port registers come within 21 ps of the mean arrival at SS and 28 ps at FF, but
-# hold repair then leaves -57.7 ps between them and their neighbours in other gated groups (RSZ-0064), so the
-# default flow leaves them as the tree builder put them (see the run records).
-if {[info exists ::env(FLOW_PORT_BALANCE)] && $::env(FLOW_PORT_BALANCE)} {
-  source flow/port_clock.tcl
+# Sharpen slow clock edges and balance the port registers
+# Sign-off holds the registers on port paths within 47 ps of the mean clock arrival, and the tree builder
+# balances gated against free branches only coarsely (R05: up to 128 ps at SS). By default whole gated groups
+# move (flow/port_clock.tcl, balance_port_groups), here on placement estimates and again at global route.
+# FLOW_PORT_BALANCE=registers runs the earlier trial that moved single registers and copied their gates (R06),
+# and FLOW_PORT_BALANCE=off leaves the tree as built.
+source flow/port_clock.tcl
+if {$port_balance eq "groups"} {
+  sharpen_clock_edges
+  balance_port_groups 8 15.0 cts
+} elseif {$port_balance eq "registers"} {
   sharpen_clock_edges
   balance_port_registers 6
+} elseif {$port_balance ne "off"} {
+  utl::error FLW 32 "FLOW_PORT_BALANCE is $port_balance, not groups, registers or off"
 }
 
 # Repair setup and hold at both corners
 # The hold margin covers the step from estimated to extracted parasitics.
+# A hold repair can stop with endpoints left (RSZ-0064) where a further call goes on, so it is called again
+# while either corner misses.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 10
+for {set round 2} {$round <= 4} {incr round} {
+  set hold_left [expr {min([sta::worst_slack_scene [sta::find_scene slow] min], [sta::worst_slack_scene [sta::find_scene fast] min])}]
+  puts [format "4_cts: worst hold %.1f ps before hold repair round %d" [sta::time_sta_ui $hold_left] $round]
+  if {$hold_left >= 0} break
+  repair_timing -hold -hold_margin 10
+}
 detailed_placement
 check_placement -verbose
 

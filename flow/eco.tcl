@@ -1,15 +1,16 @@
 # Timing ECO on the routed database
 #
-# Three steps, each only if the one before leaves a miss:
+# Two steps, each only if the one before leaves a miss:
 #   1. setup: swap cells on failing paths for their SLVT twins. The twins have the same outline and pins, so
-#      every wire stays as routed and no routing is needed.
-#   2. hold, and setup that the swaps did not mend: sizing and buffers, legalized with
-#      every untouched cell locked, and the touched nets routed again from incremental global routes.
-#   3. if that routing stops (a pin without access on an untouched net), every signal wire is dropped and the
-#      block is routed again from its global routes.
-# Steps 2 and 3 run only with FLOW_ECO_REROUTE=1. In the sign-off run R05 the touched-net routing stopped on
-# DRT-1231 and the full re-route stalled at 1,512 violations, so by default the ECO ends after the swaps and
-# writes the routed database with them; what they leave is reported and stays a miss.
+#      every wire stays as routed and no routing is needed. The swaps are listed in 7_eco_swaps.txt.
+#   2. hold, and setup that the swaps did not mend: sizing and buffers, legalized with every untouched cell
+#      locked, and the touched nets routed again from incremental global routes. Where that routing stops on a
+#      pin without access (DRT-1231) on a net it did not touch, that net's wires are dropped too and the routing
+#      runs again, up to four times.
+# If step 2 cannot route clean, or is turned off (FLOW_ECO_REROUTE=0), the swaps alone are applied to the routed
+# database by flow/eco_apply.tcl, in a session that never starts the global router, and what they leave stays a
+# miss. In the sign-off run R05 the touched-net routing stopped on DRT-1231, and a full re-route of every signal
+# wire, tried there as a fall-back, stalled at 1,512 violations; that fall-back is gone.
 
 source flow/backend.tcl
 load_corners 6_final
@@ -63,9 +64,27 @@ if {![llength $left]} {
 }
 puts "eco: repairing [join $left {, }]"
 
+# Apply the swaps alone and end
+# The router's incremental mode drops the detailed wires of every net on a swapped cell (83 nets came out open
+# in R05), so the swaps are listed in 7_eco_swaps.txt and a second session, which never starts the global
+# router, applies them to the routed database with swapMaster and writes the final views.
+proc swaps_only {reason} {
+  global build_dir threads before
+  puts "eco: $reason; the swaps alone are applied to the routed database"
+  set stream [open $build_dir/7_eco_swaps.txt w]
+  dict for {inst master} [masters] {
+    if {[dict exists $before $inst] && [dict get $before $inst] ne $master} {
+      puts $stream "[$inst getName]\t$master"
+    }
+  }
+  close $stream
+  exec openroad -no_init -threads $threads -exit -log $build_dir/logs/7_eco_apply.log flow/eco_apply.tcl >@ stdout 2>@ stderr
+  exit
+}
+
 # Step 1: SLVT swaps for setup
 # A cell swap tells the global router, which crashes unless its incremental mode is open (signal 11 in
-# GRouteDbCbk::instItermsDirty), so it is opened here and closed before the database is written.
+# GRouteDbCbk::instItermsDirty), so it is opened here.
 set block [ord::get_db_block]
 set incremental 0
 proc masters {} {
@@ -75,7 +94,6 @@ proc masters {} {
 }
 set before [masters]
 if {[lsearch -glob $left "setup*"] >= 0} {
-  set before [masters]
   global_route -start_incremental
   set incremental 1
   repair_timing -setup -setup_margin 3 -sequence vt_swap -skip_last_gasp
@@ -87,111 +105,128 @@ if {[lsearch -glob $left "setup*"] >= 0} {
   report_corners 7_2_eco_swapped
   set left [misses]
   if {![llength $left]} {
-    puts "eco: the swaps mended every miss, no routing needed"
-    global_route -end_incremental
-    write_final
-    extract_final
-    exit
+    swaps_only "the swaps mended every miss, no routing needed"
   }
   puts "eco: after the swaps, left: [join $left {, }]"
 }
-if {!([info exists ::env(FLOW_ECO_REROUTE)] && $::env(FLOW_ECO_REROUTE))} {
-  # The router's incremental mode drops the detailed wires of every net on a swapped cell (83 nets came out
-  # open in R05), so this session writes only the list of swaps. A second session, which never starts the
-  # global router, applies them to the routed database with swapMaster and writes the final views.
-  puts "eco: routing repairs are off (FLOW_ECO_REROUTE), so the swaps are applied to the routed database as it is"
-  set stream [open $build_dir/7_eco_swaps.txt w]
-  dict for {inst master} [masters] {
-    if {[dict exists $before $inst] && [dict get $before $inst] ne $master} {
-      puts $stream "[$inst getName]\t$master"
-    }
-  }
-  close $stream
-  exec openroad -no_init -threads $threads -exit -log $build_dir/logs/7_eco_apply.log flow/eco_apply.tcl >@ stdout 2>@ stderr
-  exit
+if {[info exists ::env(FLOW_ECO_REROUTE)] && !$::env(FLOW_ECO_REROUTE)} {
+  swaps_only "routing repairs are off (FLOW_ECO_REROUTE=0)"
 }
 puts "eco: repairing [join $left {, }] with buffers and routing"
 
-# Step 2: buffers for hold, then the touched nets routed again
-# repair_design stops on the routed database (RSZ-0074: a net whose global route it cannot rebuild), so slew
-# and capacitance are left to the global-route stage, and only setup and hold are repaired here.
-if {!$incremental} { global_route -start_incremental }
-remove_fillers
-set kept {}
-set pins {}
-foreach inst [$block getInsts] {
-  dict set kept $inst [list [[$inst getMaster] getName] [$inst getPlacementStatus] [$inst getLocation]]
-}
-foreach net [$block getNets] {
-  set terms {}
-  foreach term [$net getITerms] { lappend terms "[[$term getInst] getName]/[[$term getMTerm] getName]" }
-  dict set pins $net [lsort $terms]
-}
-repair_timing -setup -setup_margin 3
-repair_timing -hold -hold_margin 5
-
-# Legalize only the new and resized cells
-# Every other cell is locked, so that placement and timing stay as extracted.
-foreach inst [$block getInsts] {
-  if {![dict exists $kept $inst]} continue
-  lassign [dict get $kept $inst] master status
-  if {$master eq [[$inst getMaster] getName] && $status eq "PLACED"} { $inst setPlacementStatus LOCKED }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[dict exists $kept $inst]} { $inst setPlacementStatus [lindex [dict get $kept $inst] 1] }
-}
-check_placement -verbose
-puts "eco: [expr {[llength [$block getInsts]] - [dict size $kept]}] cells added"
-
-# Drop the wires of every net whose pins changed or whose cells moved or changed size
-proc touched_nets {} {
-  global block kept pins
-  set touched {}
+# Step 2 runs as a whole; if any part of it fails, the swaps alone are applied
+if {[catch {
+  # Step 2: buffers for hold, then the touched nets routed again
+  # repair_design stops on the routed database (RSZ-0074: a net whose global route it cannot rebuild), so slew
+  # and capacitance are left to the global-route stage, and only setup and hold are repaired here.
+  if {!$incremental} { global_route -start_incremental }
+  remove_fillers
+  set kept {}
+  set pins {}
+  foreach inst [$block getInsts] {
+    dict set kept $inst [list [[$inst getMaster] getName] [$inst getPlacementStatus] [$inst getLocation]]
+  }
   foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
     set terms {}
-    set moved 0
-    foreach term [$net getITerms] {
-      set inst [$term getInst]
-      lappend terms "[$inst getName]/[[$term getMTerm] getName]"
-      if {![dict exists $kept $inst]} { set moved 1; continue }
-      lassign [dict get $kept $inst] master status location
-      if {$location ne [$inst getLocation] || [[$inst getMaster] getWidth] != [[[ord::get_db] findMaster $master] getWidth]} {
-        set moved 1
+    foreach term [$net getITerms] { lappend terms "[[$term getInst] getName]/[[$term getMTerm] getName]" }
+    dict set pins $net [lsort $terms]
+  }
+  repair_timing -setup -setup_margin 3
+  repair_timing -hold -hold_margin 5
+
+  # Legalize only the new and resized cells
+  # Every other cell is locked, so that placement and timing stay as extracted.
+  foreach inst [$block getInsts] {
+    if {![dict exists $kept $inst]} continue
+    lassign [dict get $kept $inst] master status
+    if {$master eq [[$inst getMaster] getName] && $status eq "PLACED"} { $inst setPlacementStatus LOCKED }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[dict exists $kept $inst]} { $inst setPlacementStatus [lindex [dict get $kept $inst] 1] }
+  }
+  check_placement -verbose
+  puts "eco: [expr {[llength [$block getInsts]] - [dict size $kept]}] cells added"
+
+  # Drop the wires of every net whose pins changed or whose cells moved or changed size
+  proc touched_nets {} {
+    global block kept pins
+    set touched {}
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+      set terms {}
+      set moved 0
+      foreach term [$net getITerms] {
+        set inst [$term getInst]
+        lappend terms "[$inst getName]/[[$term getMTerm] getName]"
+        if {![dict exists $kept $inst]} { set moved 1; continue }
+        lassign [dict get $kept $inst] master status location
+        if {$location ne [$inst getLocation] || [[$inst getMaster] getWidth] != [[[ord::get_db] findMaster $master] getWidth]} {
+          set moved 1
+        }
       }
+      if {$moved || ![dict exists $pins $net] || [dict get $pins $net] ne [lsort $terms]} { lappend touched $net }
     }
-    if {$moved || ![dict exists $pins $net] || [dict get $pins $net] ne [lsort $terms]} { lappend touched $net }
+    return $touched
   }
-  return $touched
-}
-set touched [touched_nets]
-foreach net $touched { odb::dbWire_destroy [$net getWire] }
-puts "eco: [llength $touched] nets to route again"
-global_route -end_incremental
+  set touched [touched_nets]
+  foreach net $touched { odb::dbWire_destroy [$net getWire] }
+  puts "eco: [llength $touched] nets to route again"
+  global_route -end_incremental
 
-set drc_file $reports/7_eco.drc.rpt
-if {[catch {detailed_route -output_drc $drc_file -verbose 1} message]} {
-  # Step 3: route the whole block again from its global routes
-  puts "eco: routing the touched nets stopped ($message); every signal wire is dropped and routed again"
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
+  # Route the touched nets
+  # A stop on a pin without access names the pin: the wires of its net are dropped as well, and routing runs again.
+  proc stopped_nets {message} {
+    global block
+    set nets {}
+    foreach word [regexp -all -inline {\S+} $message] {
+      # Names keep their escaped brackets; pin names have none, so punctuation is cut from both ends
+      regsub {^[^A-Za-z0-9_\\]+} $word {} word
+      regsub {[^A-Za-z0-9_]+$} $word {} word
+      set cut [string last / $word]
+      if {$cut < 1} continue
+      set inst [$block findInst [string range $word 0 [expr {$cut - 1}]]]
+      if {$inst eq "NULL"} continue
+      set term [$inst findITerm [string range $word [expr {$cut + 1}] end]]
+      if {$term eq "NULL" || [$term getNet] eq "NULL"} continue
+      dict set nets [$term getNet] 1
+    }
+    return [dict keys $nets]
   }
-  detailed_route -output_drc $drc_file -verbose 1
-}
-set violations [drt::detailed_route_num_drvs]
-check_antennas -report_file $reports/7_eco.antenna.txt
-puts "7_eco: $violations routing violations"
-if {$violations > 0 || ![design_is_routed]} {
-  write_db $build_dir/7_eco_failed.odb
-  utl::error FLW 70 "eco: $violations routing violations or open nets; database in 7_eco_failed.odb"
-}
+  set drc_file $reports/7_eco.drc.rpt
+  set routed 0
+  for {set try 1} {$try <= 5} {incr try} {
+    if {![catch {detailed_route -output_drc $drc_file -verbose 1} message]} {
+      set routed 1
+      break
+    }
+    puts "eco: routing try $try stopped: $message"
+    set stopped [stopped_nets $message]
+    if {![llength $stopped] || $try == 5} break
+    foreach net $stopped {
+      puts "eco: dropping the wires of [$net getName] as well"
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+  }
+  if {!$routed} {
+    write_db $build_dir/7_eco_failed.odb
+    swaps_only "routing the touched nets stopped (database in 7_eco_failed.odb)"
+  }
+  set violations [drt::detailed_route_num_drvs]
+  check_antennas -report_file $reports/7_eco.antenna.txt
+  puts "7_eco: $violations routing violations"
+  if {$violations > 0 || ![design_is_routed]} {
+    write_db $build_dir/7_eco_failed.odb
+    swaps_only "$violations routing violations or open nets after the repair (database in 7_eco_failed.odb)"
+  }
 
-# Fill, connect and write
-filler_placement $fillers
-check_placement -verbose
-global_connect
-check_supply_pins
-write_final
-extract_final
+  # Fill, connect and write
+  filler_placement $fillers
+  check_placement -verbose
+  global_connect
+  check_supply_pins
+  write_final
+  extract_final
+} failure]} {
+  swaps_only "the repair with buffers failed ($failure)"
+}

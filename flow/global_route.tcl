@@ -1,7 +1,7 @@
 # Global route
 
 source flow/backend.tcl
-load_corners 4_cts
+load_corners 5_0_balance
 
 # Give each load of a tie net a tie cell of its own
 # A tie cell of the netlist can hold up to 30 inputs across 100 um (a map controller's channel number), whose
@@ -34,7 +34,10 @@ read_tree_constraints
 report_corners 5_1_groute_first
 
 # Repair slew and capacitance on global-route parasitics
-repair_design
+# Detailed routes come out longer than these estimates on a few nets: in R05 five pins broke the 320 ps slew
+# limit at SS by up to 6% and one driver the capacitance limit by 12%, all after this repair. The margins keep
+# that much in hand.
+repair_design -slew_margin 15 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_file

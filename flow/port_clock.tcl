@@ -23,37 +23,55 @@ proc cell_input {pin} {
 }
 
 # Sharpen slow clock edges
-# A leaf net whose registers lie far from its buffer gives them a slow edge. A BUFx4 placed among those
-# registers restores it. The sign-off limit is 60 ps at TT; edges at SS are about a quarter slower, so leaf nets
-# with a register edge over 70 ps at SS are buffered.
-proc sharpen_clock_edges {} {
+# A leaf net whose registers lie far apart gives them a slow edge: in R05 four register clock pins reached
+# 75.7 ps at TT against the 60 ps limit, and one BUFx4 at the middle of such a net still gave 99 ps (a trial on
+# the R05 placement). The registers of each such net are cut into groups of up to five along the net's longer
+# side, and each group gets a BUFx4 among its registers. Leaf edges are mostly wire, which is the same at every
+# corner, so an edge over 55 ps at SS marks a net.
+proc sharpen_clock_edges {{limit_ps 55.0} {group 5}} {
   sta::worst_slack_cmd max
   set far {}
   foreach pin [all_registers -clock_pins] {
     set inst [sta::sta_to_db_inst [$pin instance]]
     if {[[$inst getMaster] isBlock]} continue
-    if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > 70} {
-      dict lappend far [get_nets -of_objects $pin] $pin
+    if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > $limit_ps} {
+      dict set far [get_nets -of_objects $pin] 1
     }
   }
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set count 0
-  dict for {net slow} $far {
-    # Every register and gate on the net moves behind the new buffer
-    set loads [net_pins $net input]
-    set x 0.0
-    set y 0.0
-    foreach pin $loads {
-      lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] inst_x inst_y
-      set x [expr {$x + $inst_x}]
-      set y [expr {$y + $inst_y}]
+  foreach net [dict keys $far] {
+    # The registers on the net, with their places
+    set places {}
+    foreach pin [net_pins $net input] {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
+      lassign [$inst getLocation] x y
+      lappend places [list $pin [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
     }
-    set location [list [expr {$x / [llength $loads] / $dbu}] [expr {$y / [llength $loads] / $dbu}]]
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $net -load_pins $loads -location $location \
-      -buffer_name clock_edge -net_name clock_edge
-    incr count
+    if {[llength $places] < 2} continue
+    set xs [lmap place $places { lindex $place 1 }]
+    set ys [lmap place $places { lindex $place 2 }]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set places [lsort -real -index $axis $places]
+    set groups [expr {int(ceil([llength $places] / double($group)))}]
+    set size [expr {int(ceil([llength $places] / double($groups)))}]
+    for {set first 0} {$first < [llength $places]} {incr first $size} {
+      set chunk [lrange $places $first [expr {$first + $size - 1}]]
+      set x 0.0
+      set y 0.0
+      foreach place $chunk {
+        set x [expr {$x + [lindex $place 1]}]
+        set y [expr {$y + [lindex $place 2]}]
+      }
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $net -load_pins [lmap place $chunk { lindex $place 0 }] \
+        -location [list [expr {$x / [llength $chunk]}] [expr {$y / [llength $chunk]}]] \
+        -buffer_name clock_edge -net_name clock_edge
+      incr count
+    }
   }
-  puts "clock edges: $count leaf nets buffered among their registers"
+  puts "clock edges: [dict size $far] leaf nets split among $count buffers"
   detailed_placement
   estimate_parasitics -placement
 }
@@ -67,7 +85,10 @@ proc pad_clock_pin {term count} {
   lassign [[$term getInst] getLocation] x y
   for {set i 0} {$i < $count} {incr i} {
     set net [$term getNet]
+    # Names stay unique across stages: the global-route stage finds the clock-tree stage's cells
     incr ::port_clock_delays
+    while {[$block findInst "port_clock_delay_$::port_clock_delays"] ne "NULL" || \
+      [$block findNet "port_clock_delay_$::port_clock_delays"] ne "NULL"} { incr ::port_clock_delays }
     set buffer [odb::dbInst_create $block $master "port_clock_delay_$::port_clock_delays"]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
@@ -82,16 +103,20 @@ proc pad_clock_pin {term count} {
 
 # The registers on port paths of the functional mode, as sta clock pins
 # Scan ports are left out: in the functional mode scan_en holds the scan path off.
-proc port_registers {} {
+# With with_scan set, the scan data ports count too, as sign-off counts the chain ends in the functional mode;
+# the scan enable never does, since the functional mode holds it low.
+proc port_registers {{with_scan 0}} {
   set registers {}
   foreach pin [all_registers -clock_pins] { dict set registers $pin 1 }
   set inputs {}
   foreach port [all_inputs -no_clocks] {
-    if {![string match scan_* [get_full_name $port]]} { lappend inputs $port }
+    set name [get_full_name $port]
+    if {$name eq "scan_en"} continue
+    if {$with_scan || ![string match scan_* $name]} { lappend inputs $port }
   }
   set outputs {}
   foreach port [all_outputs] {
-    if {![string match scan_* [get_full_name $port]]} { lappend outputs $port }
+    if {$with_scan || ![string match scan_* [get_full_name $port]]} { lappend outputs $port }
   }
   set found {}
   foreach end [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
@@ -252,5 +277,192 @@ proc balance_port_registers {rounds} {
     set offs [lmap pin $pins { expr {[clock_arrival_ps $pin $corner] - $mean} }]
     puts [format "port registers at %s: from %+.1f to %+.1f ps of the mean, %d gates copied" $corner \
       [tcl::mathfunc::min {*}$offs] [tcl::mathfunc::max {*}$offs] $copies]
+  }
+}
+
+# The clock gate above a clock pin, as a database instance; "" where the walk up the tree meets the port first
+proc clock_gate_of {pin} {
+  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]]} { return "" }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return "" }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} { return $inst }
+    if {![regexp {^(BUF|HB)} $master]} { return "" }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+# Give a late register a leaf buffer of its own higher up its branch
+# The register's clock pin moves to a new BUFx4 placed beside it, whose input hangs on the first net up the
+# branch where the arrival plus the buffer's own delay (about 25 ps at SS) stays below the aim. A register hung
+# straight on an upper net would get that net's long wire and a slow edge.
+set ::port_clock_leaves 0
+proc hang_with_buffer {pin want} {
+  set net [get_nets -of_objects $pin]
+  # A register that already has its own leaf buffer: that buffer's input moves up instead
+  set drivers [net_pins $net output]
+  if {[llength $drivers] == 1 && [string match port_clock_leaf_* [get_name [[lindex $drivers 0] instance]]]} {
+    set leaf [sta::sta_to_db_inst [[lindex $drivers 0] instance]]
+    set input [get_pins [$leaf getName]/A]
+    set net [get_nets -of_objects $input]
+    set upper [net_pins $net output]
+    if {[llength $upper] != 1 || ![regexp {^(BUF|HB)} [get_name [[[lindex $upper 0] instance] cell]]]} { return 0 }
+    set upper_input [cell_input [lindex $upper 0]]
+    if {$upper_input eq ""} { return 0 }
+    set term [$leaf findITerm A]
+    $term disconnect
+    $term connect [sta::sta_to_db_net [get_nets -of_objects $upper_input]]
+    return 1
+  }
+  set chosen ""
+  while {1} {
+    set drivers [net_pins $net output]
+    if {[llength $drivers] != 1} break
+    set driver [lindex $drivers 0]
+    if {![regexp {^(BUF|HB)} [get_name [[$driver instance] cell]]]} break
+    set input [cell_input $driver]
+    if {$input eq ""} break
+    set net [get_nets -of_objects $input]
+    if {[clock_arrival_ps $input slow] + 25.0 <= $want} { set chosen $net; break }
+  }
+  if {$chosen eq ""} { return 0 }
+  set block [ord::get_db_block]
+  set term [sta::sta_to_db_pin $pin]
+  lassign [[$term getInst] getLocation] x y
+  incr ::port_clock_leaves
+  while {[$block findInst "port_clock_leaf_$::port_clock_leaves"] ne "NULL" || \
+    [$block findNet "port_clock_leaf_$::port_clock_leaves"] ne "NULL"} { incr ::port_clock_leaves }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] "port_clock_leaf_$::port_clock_leaves"]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set out [odb::dbNet_create $block "port_clock_leaf_$::port_clock_leaves"]
+  $out setSigType CLOCK
+  $term disconnect
+  [$buffer findITerm A] connect [sta::sta_to_db_net $chosen]
+  [$buffer findITerm Y] connect $out
+  $term connect $out
+  return 1
+}
+
+# Balance the port registers by moving whole gated groups (trial C)
+# Each round at SS:
+#   - a gate whose port registers arrive late is hung one tree level higher, on the input net of the buffer that
+#     drives it, when that brings its farthest port register nearer the mean. Its own subtree stays as built, so
+#     the edges at its registers keep their slew. Gates of SRAMs are left where the SRAM lead put them.
+#   - a late register that no gate drives gets a leaf buffer of its own higher up its branch;
+#   - an early register is split off its leaf net behind a chain of BUFx2 (about 21 ps each at SS).
+# The scan data ports count, since sign-off counts the chain ends in the functional mode.
+# At the clock-tree stage (stage cts) the wires are estimated from placement. Routing has moved port registers
+# further from the mean (R05: 91.5 ps at the tree, 128.0 ps at sign-off), so the global-route stage (stage
+# groute) balances again on the global routes, opening the router's incremental mode around each round.
+proc balance_port_groups {rounds aim stage} {
+  set step_ps 21.0
+  set pins [port_registers 1]
+  puts "port registers: [llength $pins] (scan data ports included)"
+  set sram_gates {}
+  foreach pin [all_registers -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {![[$inst getMaster] isBlock]} continue
+    set gate [[[[$inst findITerm [get_name [$pin port]]] getNet] getFirstOutput] getInst]
+    dict set sram_gates $gate 1
+  }
+  set raised_total 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    if {$stage eq "groute"} { estimate_parasitics -global_routing } else { estimate_parasitics -placement }
+    set mean [mean_clock_arrival clk slow]
+    set offs {}
+    foreach pin $pins { lappend offs [expr {[clock_arrival_ps $pin slow] - $mean}] }
+    puts [format "port groups at $stage, round %d: mean %.1f ps at SS, port registers from %+.1f to %+.1f ps" $round \
+      $mean [tcl::mathfunc::min {*}$offs] [tcl::mathfunc::max {*}$offs]]
+    foreach pin $pins off $offs {
+      if {abs($off) > $aim} {
+        set gate [clock_gate_of $pin]
+        puts [format "  %+6.1f ps %s under %s" $off [get_full_name $pin] [expr {$gate eq "" ? "no gate" : [$gate getName]}]]
+      }
+    }
+
+    # Each gate's port registers: the earliest and latest offsets
+    set spans {}
+    set late {}
+    set early {}
+    foreach pin $pins off $offs {
+      set gate [clock_gate_of $pin]
+      if {$gate ne ""} {
+        if {[dict exists $spans $gate]} {
+          lassign [dict get $spans $gate] low high
+          dict set spans $gate [list [expr {min($low, $off)}] [expr {max($high, $off)}]]
+        } else {
+          dict set spans $gate [list $off $off]
+        }
+      }
+      if {$off > $aim} { lappend late $pin $gate }
+      if {$off < -$aim} { lappend early $pin $gate $off }
+    }
+    if {$stage eq "groute"} { global_route -start_incremental }
+
+    # Raise the late gates
+    set raised {}
+    dict for {gate span} $spans {
+      lassign $span low high
+      if {$high <= $aim || [dict exists $sram_gates $gate]} continue
+      set gate_clock [$gate findITerm CLK]
+      set net [$gate_clock getNet]
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set buffer [$driver getInst]
+      if {![regexp {^(BUF|HB)} [[$buffer getMaster] getName]]} continue
+      set step [expr {[clock_arrival_ps [get_pins [$gate getName]/CLK] slow] - \
+        [clock_arrival_ps [get_pins [$buffer getName]/A] slow]}]
+      if {max(abs($high - $step), abs($low - $step)) >= max(abs($high), abs($low))} continue
+      $gate_clock disconnect
+      $gate_clock connect [[$buffer findITerm A] getNet]
+      if {[llength [$net getITerms]] == 1} {
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+      }
+      dict set raised $gate 1
+      incr raised_total
+    }
+
+    # Late registers whose gate did not move (or that no gate drives): a leaf buffer of their own higher up,
+    # below their gate
+    set hung 0
+    foreach {pin gate} $late {
+      if {$gate ne "" && [dict exists $raised $gate]} continue
+      incr hung [hang_with_buffer $pin [expr {$mean + 5.0}]]
+    }
+
+    # Delay the early registers, except under a gate that moved in this round
+    set delayed 0
+    foreach {pin gate off} $early {
+      if {$gate ne "" && [dict exists $raised $gate]} continue
+      set count [expr {max(1, int((-$off - 5.0) / $step_ps))}]
+      pad_clock_pin [sta::sta_to_db_pin $pin] $count
+      incr delayed
+    }
+    puts "port groups at $stage, round $round: [dict size $raised] gates raised, $hung registers given a leaf\
+      buffer, $delayed delayed"
+    detailed_placement
+    if {$stage eq "groute"} { global_route -end_incremental }
+    if {![dict size $raised] && !$hung && !$delayed} break
+  }
+  if {$stage eq "groute"} { estimate_parasitics -global_routing } else { estimate_parasitics -placement }
+  set delays 0
+  set leaves 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match port_clock_delay_* [$inst getName]]} { incr delays }
+    if {[string match port_clock_leaf_* [$inst getName]]} { incr leaves }
+  }
+  foreach corner {slow fast} {
+    set mean [mean_clock_arrival clk $corner]
+    set offs [lmap pin $pins { expr {[clock_arrival_ps $pin $corner] - $mean} }]
+    set over [llength [lmap off $offs { expr {abs($off) > 47.05 ? 1 : [continue]} }]]
+    puts [format "port registers at $stage, %s: from %+.1f to %+.1f ps of the mean, %d over 47.05 ps; %d gate raises here,\
+      %d delay cells and %d leaf buffers in all" $corner [tcl::mathfunc::min {*}$offs] [tcl::mathfunc::max {*}$offs] $over \
+      $raised_total $delays $leaves]
   }
 }

@@ -348,17 +348,21 @@ proc hang_with_buffer {pin want} {
   return 1
 }
 
-# Balance the port registers by moving whole gated groups (trial C)
+# Balance the port registers by moving whole gated groups
 # Each round at SS:
 #   - a gate whose port registers arrive late is hung one tree level higher, on the input net of the buffer that
-#     drives it, when that brings its farthest port register nearer the mean. Its own subtree stays as built, so
-#     the edges at its registers keep their slew. Gates of SRAMs are left where the SRAM lead put them.
-#   - a late register that no gate drives gets a leaf buffer of its own higher up its branch;
+#     drives it, unless that would make its latest port register early. Its own subtree stays as built, so the
+#     edges at its registers keep their slew. Those of its registers that come out early are delayed in the next
+#     round (an SRAM's capture registers spread over 40 ps under one gate). Gates of SRAMs are left where the
+#     SRAM lead put them.
+#   - a late register whose gate did not move, or that no gate drives, gets a leaf buffer of its own higher up
+#     its branch, below its gate;
 #   - an early register is split off its leaf net behind a chain of BUFx2 (about 21 ps each at SS).
 # The scan data ports count, since sign-off counts the chain ends in the functional mode.
 # At the clock-tree stage (stage cts) the wires are estimated from placement. Routing has moved port registers
-# further from the mean (R05: 91.5 ps at the tree, 128.0 ps at sign-off), so the global-route stage (stage
-# groute) balances again on the global routes, opening the router's incremental mode around each round.
+# further from the mean (R05: 91.5 ps at the tree, 128.0 ps at sign-off), so a stage of its own
+# (flow/balance_groute.tcl, stage groute) balances again on global routes, opening the router's incremental
+# mode around each round.
 proc balance_port_groups {rounds aim stage} {
   set step_ps 21.0
   set pins [port_registers 1]
@@ -417,7 +421,8 @@ proc balance_port_groups {rounds aim stage} {
       if {![regexp {^(BUF|HB)} [[$buffer getMaster] getName]]} continue
       set step [expr {[clock_arrival_ps [get_pins [$gate getName]/CLK] slow] - \
         [clock_arrival_ps [get_pins [$buffer getName]/A] slow]}]
-      if {max(abs($high - $step), abs($low - $step)) >= max(abs($high), abs($low))} continue
+      # The latest port register must not come out early; those that do are delayed in the next round
+      if {$high - $step < -$aim} continue
       $gate_clock disconnect
       $gate_clock connect [[$buffer findITerm A] getNet]
       if {[llength [$net getITerms]] == 1} {

@@ -68,9 +68,9 @@ puts "eco: repairing [join $left {, }]"
 # The router's incremental mode drops the detailed wires of every net on a swapped cell (83 nets came out open
 # in R05), so the swaps are listed in 7_eco_swaps.txt and a second session, which never starts the global
 # router, applies them to the routed database with swapMaster and writes the final views.
-proc swaps_only {reason} {
-  global build_dir threads before
-  puts "eco: $reason; the swaps alone are applied to the routed database"
+# The list is written once step 1 ends, so that what step 2 resizes never enters it.
+proc write_swaps {} {
+  global build_dir before
   set stream [open $build_dir/7_eco_swaps.txt w]
   dict for {inst master} [masters] {
     if {[dict exists $before $inst] && [dict get $before $inst] ne $master} {
@@ -78,6 +78,10 @@ proc swaps_only {reason} {
     }
   }
   close $stream
+}
+proc swaps_only {reason} {
+  global build_dir threads
+  puts "eco: $reason; the swaps alone are applied to the routed database"
   exec openroad -no_init -threads $threads -exit -log $build_dir/logs/7_eco_apply.log flow/eco_apply.tcl >@ stdout 2>@ stderr
   exit
 }
@@ -104,10 +108,13 @@ if {[lsearch -glob $left "setup*"] >= 0} {
   puts "eco: $swapped cells swapped for their SLVT twins"
   report_corners 7_2_eco_swapped
   set left [misses]
+  write_swaps
   if {![llength $left]} {
     swaps_only "the swaps mended every miss, no routing needed"
   }
   puts "eco: after the swaps, left: [join $left {, }]"
+} else {
+  write_swaps
 }
 if {[info exists ::env(FLOW_ECO_REROUTE)] && !$::env(FLOW_ECO_REROUTE)} {
   swaps_only "routing repairs are off (FLOW_ECO_REROUTE=0)"

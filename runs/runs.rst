@@ -22,4 +22,10 @@ R05   c1dcf1b,  make signoff      +6.6 ps    0           +3.2 ps SS,  0         
       6acea5b
 R06   e7c489b   clock tree trials -2.4 ps    -2.4 ps     -57.7 ps SS  not run   not   not read     r06_clock_trials.rst
                 (trial B)                                                         run
+R07   8e16018   make signoff      +5.8 ps    0           +3.4 ps SS,  0         0     26,782       r07_signoff.rst
+                (clean checkout,                         -5.48 ps FF
+                one pass)
+R08   2710b0e,  clock tree and    not routed not routed  +8.2 ps SS,  not run   not   not read     r08_port_groups.rst
+      b0e6281   balance trials                           +7.8 ps FF               run
+                (side folders)                           (tree, C3)
 ===== ========= ================= ========== =========== ============ ========= ===== ============ =========================

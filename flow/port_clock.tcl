@@ -67,7 +67,7 @@ proc sharpen_clock_edges {{limit_ps 55.0} {group 5}} {
       }
       insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $net -load_pins [lmap place $chunk { lindex $place 0 }] \
         -location [list [expr {$x / [llength $chunk]}] [expr {$y / [llength $chunk]}]] \
-        -buffer_name clock_edge -net_name clock_edge
+        -buffer_name clock_edge -net_name clock_edge_net
       incr count
     }
   }
@@ -77,7 +77,9 @@ proc sharpen_clock_edges {{limit_ps 55.0} {group 5}} {
 }
 
 # Put a chain of BUFx2 in front of one clock pin
-# The cells are made in the database directly, and the legalizer places them beside the register.
+# The cells are made in the database directly, and the legalizer places them beside the register. Nets never
+# share a cell's name: in R09 sign-off read no parasitics for 228 clock nets named like the buffer that drives
+# them (the extraction's name map held both).
 set ::port_clock_delays 0
 proc pad_clock_pin {term count} {
   set block [ord::get_db_block]
@@ -88,11 +90,11 @@ proc pad_clock_pin {term count} {
     # Names stay unique across stages: the global-route stage finds the clock-tree stage's cells
     incr ::port_clock_delays
     while {[$block findInst "port_clock_delay_$::port_clock_delays"] ne "NULL" || \
-      [$block findNet "port_clock_delay_$::port_clock_delays"] ne "NULL"} { incr ::port_clock_delays }
+      [$block findNet "port_clock_delay_net_$::port_clock_delays"] ne "NULL"} { incr ::port_clock_delays }
     set buffer [odb::dbInst_create $block $master "port_clock_delay_$::port_clock_delays"]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    set out [odb::dbNet_create $block "port_clock_delay_$::port_clock_delays"]
+    set out [odb::dbNet_create $block "port_clock_delay_net_$::port_clock_delays"]
     $out setSigType CLOCK
     $term disconnect
     [$buffer findITerm A] connect $net
@@ -335,11 +337,11 @@ proc hang_with_buffer {pin want} {
   lassign [[$term getInst] getLocation] x y
   incr ::port_clock_leaves
   while {[$block findInst "port_clock_leaf_$::port_clock_leaves"] ne "NULL" || \
-    [$block findNet "port_clock_leaf_$::port_clock_leaves"] ne "NULL"} { incr ::port_clock_leaves }
+    [$block findNet "port_clock_leaf_net_$::port_clock_leaves"] ne "NULL"} { incr ::port_clock_leaves }
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] "port_clock_leaf_$::port_clock_leaves"]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  set out [odb::dbNet_create $block "port_clock_leaf_$::port_clock_leaves"]
+  set out [odb::dbNet_create $block "port_clock_leaf_net_$::port_clock_leaves"]
   $out setSigType CLOCK
   $term disconnect
   [$buffer findITerm A] connect [sta::sta_to_db_net $chosen]

@@ -28,4 +28,8 @@ R07   8e16018   make signoff      +5.8 ps    0           +3.4 ps SS,  0         
 R08   2710b0e,  clock tree and    not routed not routed  +8.2 ps SS,  not run   not   not read     r08_port_groups.rst
       b0e6281   balance trials                           +7.8 ps FF               run
                 (side folders)                           (tree, C3)
+R09   b0e6281   make signoff      +4.9 ps    0           +7.95 ps SS, 0         0     26,754       r09_signoff.rst
+                (clean checkout;                         +0.57 ps FF
+                FAIL: cell and
+                net names)
 ===== ========= ================= ========== =========== ============ ========= ===== ============ =========================

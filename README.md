@@ -35,14 +35,20 @@ the figures of R05, which had taken flow fixes mid-run.
 
 The RTL is frozen at commit 7e005ff (see the specification, RTL freeze).
 
-Since R07 the flow (commits 2710b0e, b0e6281, 9325b24) balances the port
+Since R07 the flow (commits 2710b0e, b0e6281) balances the port
 registers by moving whole gated groups, at the clock tree and again on
 global routes (trials in `runs/r08_port_groups.rst`), splits slow clock
 leaves, repairs slew and capacitance at global route with a margin, and
-lets the ECO place hold buffers and route them, retrying where routing
-stops on a pin without access. Run R09, `make signoff` from a clean clone
-of b0e6281, was under way when these records were written; the figures
-above and below are R07's until R09 is recorded.
+lets the ECO place hold buffers and route them. Run R09
+(`runs/r09_signoff.rst`), `make signoff` from a clean clone of b0e6281,
+closed the port window (44.4 ps against 47.05 ps), hold (+0.57 ps at FF),
+setup (+4.9 ps) and data slew and capacitance, but its verdict is
+**SIGNOFF FAIL**: the new clock nets were named like their buffers, so
+Yosys and Verilator could not read the final netlist (structure, crossings,
+equiv, gatesim, rtl, power and ir in ERROR, scan shift and power by load
+not run) and 228 clock nets had no parasitics. The commit that records R09
+names those nets apart; that flow has not been run. The pending list now
+holds the one miss R09 measured, clock pin slew.
 
 Closed:
 
@@ -62,24 +68,17 @@ Closed:
 - own checks: flops behind clock gates, SLVT share, four-state reset run,
   scan shift and power by load (see the table).
 
-Open (each is a row of `signoff/pending` or a miss of an own check):
+Open:
 
-- **hold at FF**: -5.48 ps from `rst_n` into `rst_q_n`, 15 endpoints
-  (-33.5 ps in all), most of them scan-shift paths into the SRAM read
-  capture registers (R07). R07's ECO stops after the Vt swaps; the ECO
-  with hold buffers and routing is first routed in R09.
-- **port registers' clock window**: up to 128.1 ps from the mean arrival
-  at SS, 100.1 ps at TT and 84.5 ps at FF, against 47.05 ps (55, 49 and
-  12 of 183 registers over; R07). Two trials (R06) did not close it; the
-  third attempt (R08) brought them within -13.6 to +14.9 ps at SS on
-  global routes of R09, and whether that holds after detailed routing is
-  for R09 to show.
-- **clock pin slew at TT**: 74.9 ps on 4 register clock pins against 60 ps
-  (R07).
-- **data slew and capacitance**: 5 pins over 320 ps at SS (worst 340.8 ps)
-  and one output at 25.9 fF against 23.04 fF (R07). The global-route
-  repair left six such misses; it now has a 15% slew and 20% capacitance
-  margin, and R09's detailed route showed none.
+- **a verdict on the current flow**: R09 failed on the cell and net name
+  clash above; the fix (commit after b0e6281, 9325b24's ECO swap-list fix
+  with it) needs a new `make signoff` from a clean checkout.
+- **clock pin slew at TT**: 70.7 ps on 5 register clock pins against 60 ps
+  (R09; 74.9 ps on 4 pins in R07), the one row of `signoff/pending`.
+- hold at FF, the port window and data slew and capacitance, open in R07
+  (-5.48 ps; 128.1 ps; 5 pins and 1 pin), passed in R09 but are not signed
+  off until a run of the current flow passes them again; R09's power and
+  IR figures, and its scan-shift and power-by-load own checks, are missing.
 - the SRAMs' own power is left out of the power figures (typical-only
   model).
 
@@ -92,7 +91,7 @@ typical-only view and are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN, all misses pending | R07, 8e16018 |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN, all misses pending (R07, 8e16018); SIGNOFF FAIL on netlist names (R09, b0e6281) | R07, R09 |
 | bench, bit-exact, 12 runs | pass | pass | R07 |
 | samples per thousand cycles | at least 963 | 964 | R07 |
 | subcarriers per thousand cycles | at least 963 | 964 | R07 |
@@ -103,10 +102,10 @@ typical-only view and are estimates.
 | aspect ratio, utilization | 1.6, 53% | 1.600, 52.90% (placed cells and macros 59% after routing) | R07 |
 | setup at SS, routed | 0 | +5.8 ps | R07 |
 | hold at SS, routed | 0 | +3.4 ps | R07 |
-| hold at FF, routed | 0 | -5.48 ps (15 endpoints), pending | R07 |
-| port registers from the mean clock arrival | within 47.05 ps | 128.1 ps SS, 100.1 ps TT, 84.5 ps FF, pending | R07 |
-| clock pin slew at TT | at most 60 ps | 74.9 ps (4 pins), pending | R07 |
-| data slew, capacitance | 320 ps, Liberty limits | 5 pins to 340.8 ps, 1 pin 25.9 fF, pending | R07 |
+| hold at FF, routed | 0 | -5.48 ps (15 endpoints) in R07; +0.57 ps in R09 | R07, R09 |
+| port registers from the mean clock arrival | within 47.05 ps | 128.1 ps SS in R07; 44.4 ps worst corner in R09 | R07, R09 |
+| clock pin slew at TT | at most 60 ps | 74.9 ps (4 pins) in R07; 70.7 ps (5 pins) in R09, pending | R07, R09 |
+| data slew, capacitance | 320 ps, Liberty limits | 5 pins to 340.8 ps, 1 pin 25.9 fF in R07; none over in R09 | R07, R09 |
 | router violations, overflow | 0 | 0, 0 | R07 |
 | LVS, DRC | clean | clean | R07 |
 | flops behind clock gates | at least 92% | 99.54% (10,095 of 10,142) | `scripts/gated_flops.py`. R07 final database |

@@ -26,7 +26,7 @@ The design is **not signed off**. `make signoff` has run once, unbroken,
 from a clean clone of commit 8e16018 (run R07, `runs/r07_signoff.rst`):
 synthesis to GDS, views, `signoff run --record` and the own checks, in 156
 minutes at eight threads. The verdict is **SIGNOFF OPEN**: 24 checks pass,
-and every failing item is on the pending list (`signoff/pending`): hold at
+and every failing item was on that commit's pending list: hold at
 FF by 5.48 ps on 15 endpoints, the port registers' clock window and four
 clock pins' edges, and five data pins' slew and one pin's capacitance.
 Function, equivalence, LVS, DRC, routing, power grid, IR drop, setup at

@@ -64,13 +64,16 @@ $(FLOW_VIEWS)/$(FLOW_TOP)_%.sdc: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spe
 $(FLOW_VIEWS)/$(FLOW_TOP).lef: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef flow/views.tcl $(FLOW_BACKEND)
 	FLOW_VIEW=abstract $(OPENROAD) -log $(FLOW_LOGS)/9_views_abstract.log flow/views.tcl
 
-# Layout picture by unit (registers coloured by unit, logic grey, SRAMs dark)
+# Layout picture by unit (registers coloured by unit, logic grey, SRAMs dark), titled with the run
 FLOW_PICTURE_DB ?= $(FLOW_BUILD)/3_place_detail.odb
+FLOW_PICTURE_TITLE ?= commit $(shell git rev-parse --short HEAD)
 
 picture: $(FLOW_PICTURE_DB) flow/placement_dump.py flow/picture.py
 	$(OPENROAD_PYTHON) flow/placement_dump.py $(FLOW_PICTURE_DB) $(FLOW_REPORTS)/placement.txt
-	$(FLOW_KLAYOUT_PYTHON) flow/picture.py $(FLOW_REPORTS)/placement.txt $(FLOW_REPORTS)/placement.png 900
+	$(FLOW_KLAYOUT_PYTHON) flow/picture.py $(FLOW_REPORTS)/placement.txt $(FLOW_REPORTS)/placement.png \
+	  --width 1400 --title "$(FLOW_PICTURE_TITLE)"
 
-# Picture of the routed layout, from the final GDS
+# Picture of the routed layout, from the final GDS, with the SRAM macros and the units' register regions marked
 routed-picture: $(FLOW_BUILD)/final.gds flow/layout_picture.py
-	$(FLOW_KLAYOUT_PYTHON) flow/layout_picture.py $(FLOW_BUILD)/final.gds $(FLOW_REPORTS)/routed.png 1400
+	$(FLOW_KLAYOUT_PYTHON) flow/layout_picture.py $(FLOW_BUILD)/final.gds $(FLOW_REPORTS)/routed.png \
+	  --width 1400 --title "$(FLOW_PICTURE_TITLE)"

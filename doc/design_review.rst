@@ -1,22 +1,24 @@
 Gladstone-ICU design review
 ===========================
 
-The plan was reviewed against the requirements before design work, by
+Before design work the plan was reviewed against the requirements by
 working concrete cases through it: ordinary operation, limits, errors and
 mode changes, and budgets. A second reading of the plan added cases S-1 to
-S-3. Each finding below names the fix in the design and the test or run
-that covers it. Bench runs are named by their plusargs (``test=...``),
-model checks by their pytest file.
+S-3. Each row below gives a case in which the plan failed, its severity,
+the fix that the design now carries, and the test that covers it, so that
+you can run the case again. Bench runs are named by their plusarg
+(``test=...``) and model checks by their pytest file.
 
 ========= ======== ============================================= ============================================= ==============================================
 Finding   Severity Failing case                                  Fix                                           Test or run
 ========= ======== ============================================= ============================================= ==============================================
-DR-1      serious  The kit's SRAM model ORs each write into the  Own behavioural model of ``fakeram_256x128``  ``tests/unit/map`` (ones then zeros, run on
-                   stored word, so after the map clear every     with a replacing write, old data on a read    both models; fails on the kit's), and every
-                   word is still X and flags differ from the     during a write and X while ``ce_in`` is low,  bench run, which reads entries after a clear
+DR-1      serious  The kit's SRAM model ORs each write into the  Own behavioural model of ``fakeram_256x128``  ``tests/unit/map/run.py --kit`` (ones then
+                   stored word, so after the map clear every     with a replacing write, old data on a read    zeros on both models; fails on the kit's),
+                   word is still X and flags differ from the     during a write and X while ``ce_in`` is low,  and every bench run, which reads entries
+                                                                                                               after a clear
                    model from the first sweep.                   named under the sign-off ``[[macro]]``.
 DR-2      serious  Banks behind closed gates keep old values     ``rst_q_n`` opens every gate. Root gates      ``test=reset``; the four-state Icarus run from
-                   through a mid-traffic reset, and are X at     stay open while a valid is in flight.         power-on
+                   through a mid-traffic reset, and are X at     stay open while a valid is in flight.         power-on (``scripts/four_state.py``)
                    power-on.
 DR-3      serious  A map read in the first cycle after reset     Reads of a channel being cleared return       ``test=reset`` and ``test=channel`` (entries 0
                    reaches the macro before the clear, and       result 1 without touching the macros, so the  and 4095 at *r*, *r + 255*, *r + 256*)
@@ -43,7 +45,7 @@ DR-8      serious  Ingress on pilots raises a linear pilot       The floor is up
 DR-9      serious  A notched subcarrier stays erased, so a       Hot is judged on the new power. Each section  ``tests/test_model_dr9.py`` (closed loop with
                    notch is never released when ingress moves.   releases a notch whose removed magnitude      FFT and slicer); ``test=release``
                                                                  stays below a level for the off count.
-DR-10     moderate A parameter write one cycle after an error    Writes apply from the next beat in stream     ``test=rules`` 
+DR-10     moderate A parameter write one cycle after an error    Writes apply from the next beat in stream     ``test=rules``
                    vector changes how that vector is averaged.   order; each beat carries its parameters.
 DR-11     moderate An angle of e/4096 turns puts the notch at    Bins counted from the lowest frequency, angle ``tests/test_model_dr11.py``
                    the mirror frequency, and a shared formula    (e - 2048)/4096 in 4K and
@@ -60,3 +62,41 @@ S-3       moderate Only a worst-case retune delay is given, so   The swap takes 
                    the swap symbol depends on arbitration.       presented ``T_RETUNE`` or more cycles after   before and at the boundary)
                                                                  the closing beat.
 ========= ======== ============================================= ============================================= ==============================================
+
+Where the tests run
+-------------------
+
+======================================= ========================= =============================================
+Tests                                   Command                   Last recorded result
+======================================= ========================= =============================================
+bench runs (``test=...``), all twelve   ``make bench``            pass in the sign-off bench check of R07 and
+                                                                  R09
+model checks (``tests/test_model_*``)   ``make test-model``       run by ``make test`` in CI; no run record
+                                                                  lists them
+map unit bench on the kit's SRAM model  ``tests/unit/map/run.py`` ``make test-unit`` leaves out ``--kit``, so
+                                        ``--kit``                 this case runs only when you ask for it
+four-state run from power-on            ``make check-four-state`` pass in R07 and R09 (602 cycles in R07)
+======================================= ========================= =============================================
+
+Surviving mutants
+-----------------
+
+The sign-off mutant check of R09, the last recorded mutation run, caught
+28 of 30 mutants and 17 of 20 control mutants, above its limits of 85% and
+70%. Mutants 21, 103 and 108 survive in it, as they did in R07, and no test
+kills them yet.
+
+====== ======= ================================ ==============================================
+Mutant Class   Place                            Mutation
+====== ======= ================================ ==============================================
+21     all     ``rtl/icu_rotator.sv``, line 55  bit 8 of ``a ^ b`` stuck at 0 in
+                                                ``propagate_bits[i] & generate_bits[i-span]``
+                                                (``u_rotator.square_next``)
+103    control ``rtl/icu_notch_section.sv``,    bit 0 of a constant inverted in
+               line 525                         ``!rst_q_n || clear_hit[c] || !bank_write``
+                                                (``keep_q`` of a channel's bank)
+108    control ``rtl/icu_notch_section.sv``,    ``|kill_s1`` stuck at 0 (``s2_measure``)
+               line 831
+====== ======= ================================ ==============================================
+
+R09 also lists mutants 10 and 110 as survivors, and R07 mutants 10 and 92.

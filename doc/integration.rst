@@ -1,61 +1,262 @@
 Integrating Gladstone-ICU
 =========================
 
-Gladstone-ICU is delivered as one hard block. This page tells you what the
-chip needs to provide around it and which views you get.
+Gladstone-ICU is one hard block of 276.912 by 173.070 um that cancels
+ingress on the five downstream OFDM channels of the chip. You place it with
+the down-converters to its west, the FFT engines to its east, and the
+equalizers and LLR demappers to its north. It has one clock, one
+synchronous reset, two streams in, two streams out, eight scan chains, and
+its supply on M9. Every port goes straight into or out of a register, and
+neither stream has backpressure. The streams themselves are specified in
+the interface document.
 
-Clock and reset
----------------
+The block is not signed off (see `What is not signed off`_). Each figure
+below names its run. R07 is the ``make signoff`` run from a clean checkout
+of commit 8e16018, and R09 the one from commit b0e6281, whose verdict
+failed on netlist names (``runs/``).
 
-Drive ``clk`` from the chip's 1.0625 GHz clock. The block times its port
-budgets from the mean clock arrival at its port registers, so balance the
-chip's tree to the block's clock pin and use the insertion delay that the
-Liberty view gives. Scan shift runs at 100 MHz on the same pin.
+Clock
+-----
 
-``rst_n`` is synchronous and active low. Hold it low for at least two
-cycles. The block registers it once, so it must meet the same input
-budget as the configuration stream (470 ps outside the block).
+Drive ``clk`` from the chip's 1.0625 GHz clock (941 ps). The block is timed
+with 28 ps of setup and 8 ps of hold uncertainty and with 5% on-chip
+variation on cells and nets (10% on the SRAMs, which have a typical view
+only). The jitter and skew that your clock brings to the block's pin must
+fit in that uncertainty. Scan shift uses the same pin at 100 MHz (10 ns).
 
-Streams
+The block carries its own clock tree from ``clk`` to 10,152 clock pins
+(R07 and R09). Every port budget counts from the mean clock arrival at the block's
+registers, not from the pin. Treat ``clk`` as a sink with the mean
+insertion delay below, and balance your tree so that the chip registers
+that talk to the block see the edge when the block's registers see it on
+average. Sign-off holds the 183 port registers (R07 and R09) within
+47.05 ps (5% of the period) of that mean at every corner.
+
+====== ============== ===================== ======================== =======================
+Corner Conditions     Mean arrival at the   Earliest and latest      Port registers from
+                      registers (R07)       clock pin, rising (R07)  the mean, worst (R09)
+====== ============== ===================== ======================== =======================
+SS     0.63 V, 100 C  571.6 ps              432.0 to 697.8 ps        44.4 ps
+TT     0.70 V, 25 C   423.8 ps              323.5 to 527.0 ps        30.7 ps
+FF     0.77 V, 0 C    340.2 ps              261.7 to 430.6 ps        23.3 ps
+====== ============== ===================== ======================== =======================
+
+The mean arrival is the sign-off command's ``clock_arrival_clk_func_*``
+figure, and the earliest and latest clock pins are the
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk`` in the
+Liberty view of each corner. R09's tree, which balances the port registers
+by gated groups, puts the mean at 565.9, 419.3 and 336.3 ps. The port
+register window is taken from R09 because R07's tree left those registers
+up to 128.1 ps (SS) from the mean.
+
+Reset
+-----
+
+``rst_n`` is synchronous and active low, and the block holds no reset
+synchronizer. Deliver it from a synchronizer of your own on ``clk``, so that
+it asserts and deasserts on a clock edge. It is timed like the
+configuration stream, with at most 470 ps outside the block and no change
+before the mean clock arrival (minimum 0 ps).
+
+Hold ``rst_n`` low for at least two cycles. The block registers it once
+into ``rst_q_n``, which resets every other register and opens every clock
+gate, so that every gated flop sees the reset edge. The valid bits of the
+port registers reset on ``rst_n`` itself, so a beat that you present in the
+first cycle with ``rst_n`` high is accepted. Both ``tvalid`` outputs are low
+from the cycle after the first edge at which ``rst_n`` is sampled low.
+After reset the block clears the maps of every channel in 256 cycles, and
+until then it answers error vectors with the clearing bit and map reads
+with result 1.
+
+Pin map
 -------
 
-The sample input comes from the down-converters and the sample output goes
-to the FFT engines, both adjacent to the block on its west and east edges.
-The error and configuration stream from the equalizers and the erasure
-stream to the demappers are on the north edge. Neither stream has
-backpressure, and each port goes straight into or out of a register.
+Signal pins sit on the die edge as shapes of 0.192 by 0.024 um, with their
+long side across the edge. Positions are pin centres in die coordinates,
+from the south-west corner, as placed by ``flow/floorplan.py``. They are
+read from R09's final DEF, and R07's pins are identical.
 
-============== =============== ==================
-Interface      Budget outside  Pin edge
-============== =============== ==================
-``s_smp_*``    330 ps          west
-``m_fft_*``    375 ps          east
-``s_eq_*``     470 ps          north, west half
-``m_ers_*``    425 ps          north, east half
-``clk``,       470 ps          south, middle
-``rst_n``,
-``scan_*``
-============== =============== ==================
+================= ===== ===== ====================================================== ===========================
+Edge              Layer Pins  Ports, in order                                        Span and pitch
+================= ===== ===== ====================================================== ===========================
+west              M4    37    ``s_smp_tvalid``, ``s_smp_tuser[3:0]``,                y = 146.316 down to
+                              ``s_smp_tdata[31:0]``, from north to south             111.756 um, 0.96 um
+east              M4    37    ``m_fft_tvalid``, ``m_fft_tuser[3:0]``,                the same as west
+                              ``m_fft_tdata[31:0]``, from north to south
+north, west half  M5    54    ``s_eq_tvalid``, ``s_eq_tuser[4:0]``,                  x = 20.076 to 121.836 um,
+                              ``s_eq_tdata[47:0]``, from west to east                1.92 um
+north, east half  M5    38    ``m_ers_tvalid``, ``m_ers_tuser[4:0]``,                x = 170.412 to 241.452 um,
+                              ``m_ers_tdata[31:0]``, from west to east               1.92 um
+south, middle     M5    19    ``scan_in[0]``, ``scan_out[0]`` to ``scan_in[3]``,     x = 108.060 to 125.340 um,
+                              ``scan_out[3]``, then ``scan_en`` (115.740),           0.96 um
+                              ``clk`` (116.700), ``rst_n`` (117.660), then
+                              ``scan_in[4]``, ``scan_out[4]`` to ``scan_in[7]``,
+                              ``scan_out[7]``
+supply            M9    2     ``VDD`` and ``VSS``, 13 straps each                    see `Power`_
+================= ===== ===== ====================================================== ===========================
 
-Test
+The side pins stay above the SRAM row, and the south pins stay inside the
+gap in the middle of that row (x = 90.336 to 143.136 um), where the clock
+trunk starts.
+
+Port budgets
+------------
+
+The constraints give each port a budget outside the block, counted from
+the mean clock arrival at the block's registers. An input budget of 330 ps
+means that your logic and wires may take 330 ps from that edge to the
+block's pin, and that the input must not change before the edge (minimum
+0 ps). An output budget of 375 ps means that your path from the pin to
+your capture register may take 375 ps of the period, and the block's
+output never changes before the edge. What is left inside the block is the
+period less the outside budget and the 28 ps setup uncertainty.
+
+=============================== ===== ================ ============ ============ =====================
+Ports                           Dir   Outside, maximum Minimum      Inside       Driver or load
+=============================== ===== ================ ============ ============ =====================
+``s_smp_*``                     in    330 ps           0 ps         583 ps       ``BUFx4_ASAP7_75t_L``
+``m_fft_*``                     out   375 ps           0 ps         538 ps       4 fF
+``s_eq_*``                      in    470 ps           0 ps         443 ps       ``BUFx4_ASAP7_75t_L``
+``m_ers_*``                     out   425 ps           0 ps         488 ps       8 fF
+``rst_n``, ``scan_en``,         in    470 ps           0 ps         443 ps       ``BUFx4_ASAP7_75t_L``
+``scan_in[7:0]``
+``scan_out[7:0]``               out   425 ps           0 ps         488 ps       8 fF
+every port, scan shift          both  2000 ps          0 ps         7972 ps      ``BUFx4_ASAP7_75t_L``,
+                                                                                 8 fF
+=============================== ===== ================ ============ ============ =====================
+
+In the SDC of the views each of these delays is written against the clock
+pin of one register that stands for the mean arrival, because a written
+SDC cannot hold the mean itself.
+
+Scan
 ----
 
-The block holds eight scan chains from ``scan_in[i]`` to ``scan_out[i]``.
-Every flop is a scan flop and every clock gate opens while ``scan_en`` is
-high. The SRAMs are not written during shift. Each chain inverts the data
-at every flop, because the scan flop has only an inverted output.
+Scan is full. The block holds eight chains, each from ``scan_in[i]`` to
+``scan_out[i]``, of 1,268 flops (chains 0 to 5) and 1,267 flops (chains 6
+and 7), in R07 and R09 alike. The flops are stitched by location after
+placement, and the order of each chain is in
+``build/flow/reports/scan_chains.txt``. Every flop is an ``SDFH`` with only
+an inverted output, so each chain inverts the data at every flop, and your
+patterns must follow that.
+
+The constraints hold two modes. In ``func`` (941 ps) the SDC holds
+``scan_en`` at 0. In ``shift`` (10 ns) it holds ``scan_en`` at 1, which
+selects every scan input and opens every clock gate, and the SRAMs'
+``ce_in`` and ``we_in`` are held low, so shift never writes a macro. The
+shift SDC gives every input and output 2000 ps outside the block with a
+minimum of 0 ps, the same uncertainty and derates as ``func``, the same
+input driver and 8 fF on every output. There is no separate capture mode.
+The shift simulation of ``scripts/scan_shift.py`` passed 2,600 cycles
+through all eight chains in R07.
 
 Power
 -----
 
-``VDD`` and ``VSS`` are on M9. The block uses M1 to M7 for signals and
-M8 and M9 for power only, so the chip can route over it on M8 and above
-only with power. The static drop limit is 3% of the supply for the block
-alone, and the chip's own drop adds to it.
+Standard-cell power is measured at TT (0.70 V, 25 C) by
+``scripts/power_by_load.py``. It runs each bench run on the routed
+netlist, reads the activity into OpenROAD with the extracted parasitics and
+averages the power over the whole run. The shares count standard cells
+only.
+
+============================ ============ =========== ======== =====================
+Load (bench run)             Standard     Share of    Limit    SRAM estimate
+                             cells (R07)  full load            (R07 database)
+============================ ============ =========== ======== =====================
+full (``test=workload``)     33.041 mW    100%                 15.0 mW
+two of five channels         13.638 mW    41.3%       55%      8.5 mW
+(``test=partial``)
+idle, packet path alive      3.422 mW     10.4%       14%      5.8 mW
+(``test=idle``)
+============================ ============ =========== ======== =====================
+
+The SRAM figures are estimates from the typical-only model and are not in
+the shares. The workload is taken at full access, ten macros at 1.5 mW
+each. The other loads are scaled by the share of cycles in which the
+macros' ``ce_in`` is high against the workload's (22.5% for the workload,
+12.7% for two channels and 8.8% at idle, on R07's database). At idle those accesses are the
+map clear after reset, so a longer idle period would lower that figure.
+The macro's own Liberty model gives 7.798, 4.959 and 3.806 mW for the three
+loads (R07), which is also an estimate. The SRAM estimate column was
+computed by the current script on R07's final database and extraction,
+which reproduces R07's standard-cell figures.
+
+The sign-off command's own figure for R07 is 55.8 mW on ``test=workload``
+in ``func`` at TT. It holds 33.0 mW of standard cells and 22.8 mW of
+macros, which is the 7.8 mW of the macro's Liberty model and the 15.0 mW
+that the limits add at 1.5 mW per macro, and the command marks it an
+estimate for that reason.
+
+The block's share of the static IR drop is 3% per rail, with 1.5 mW per
+SRAM. R07 measured 1.02% (7.17 mV) on ``VDD`` and 1.07% (7.48 mV) on
+``VSS``, with ideal supplies at the M9 straps. Your grid's drop up to those
+straps adds to the block's, so keep 3% of your budget for the block.
+
+In R09's abstract, as in R07's, ``VDD`` and ``VSS`` are 13 straps each on
+M9, 1.6 um wide at a 21.6 um pitch, running north to south from
+y = 2.151 to 170.919 um, with each ``VSS`` strap 3.6 um west of a ``VDD``
+strap. Connect them from the layer above. Inside the block M1 to M7 carry signals, and M8 and M9 carry only
+power. The abstract blocks M1 to M9 over the whole outline, so your router
+may run nothing over the block on those layers.
 
 Views
 -----
 
-``make views`` builds the hand-off views from a routed database: GDS, LEF
-abstract, Liberty at the slow, typical and fast corners, the netlist, the
-SPEF of each corner and the SDC of each mode.
+``make views`` builds the hand-off views in ``build/flow/views/`` from the
+routed database ``build/flow/final.odb`` and its extraction, running the
+flow up to the ECO first where it is out of date. Each view is written in
+an OpenROAD session of its own (``flow/views.tcl``). The GDS is not among
+them. ``make gds`` streams it to ``build/flow/final.gds``, and ``make
+signoff`` builds both.
+
+=============================== ==============================================================
+File                            Content
+=============================== ==============================================================
+``gladstone_icu.lef``           abstract of 276.912 by 173.070 um with 187 pins (R07 and R09),
+                                which are 74 signal pins on M4 (west and east), 111 on M5
+                                (north and south), and ``VDD`` and ``VSS`` on M9, with
+                                obstructions on M1 to M9 over the whole outline
+``gladstone_icu.v``             netlist of the routed block without filler and tap cells
+``gladstone_icu_slow.lib``,     timing model at SS, TT and FF: ``clk`` with its earliest and
+``gladstone_icu_typical.lib``,  latest clock tree path, setup and hold of every input and
+``gladstone_icu_fast.lib``      clock to output of every output, from the ``func`` SDC without
+                                the port drivers
+``gladstone_icu_slow.spef``,    parasitics of the routed block, one file under three names
+``gladstone_icu_typical.spef``,
+``gladstone_icu_fast.spef``
+``gladstone_icu_func.sdc``,     constraints of each mode as read on the routed block at SS,
+``gladstone_icu_shift.sdc``     written back by OpenROAD
+``../final.gds``                layout, from ``make gds``
+=============================== ==============================================================
+
+ASAP7 has one set of extraction rules, so there is one extraction
+(OpenRCX with the kit's ``rcx_patterns.rules``, in ``flow/eco.tcl``), and
+``flow/views.tcl`` copies that one ``build/flow/final.spef`` under the name
+of each corner. The three SPEF files are identical. The Liberty sessions
+read the same file, so the corners differ in their cells only.
+
+The Liberty views leave the driving cell out of the ``func`` SDC on
+purpose, because a driver on ``clk`` would be counted into every arc of the
+model. Your own drivers then apply when you time the chip.
+
+What is not signed off
+----------------------
+
+* No run of the current flow has passed sign-off. R07 ended SIGNOFF OPEN
+  with every miss on its pending list, and R09 ended SIGNOFF FAIL, because
+  its new clock nets shared their names with their buffers.
+* Clock pin slew at TT is 70.7 ps on 5 register clock pins against 60 ps
+  (R09, on the pending list).
+* The port register window and hold at FF pass only in R09 (44.4 ps and
+  +0.57 ps). R07 missed both (128.1 ps, and -5.48 ps on ``rst_n`` into
+  ``rst_q_n``). R09's timing was measured while 228 of its clock nets had
+  no parasitics.
+* R09 has no power, IR drop, equivalence, gate-level simulation, scan shift
+  or power-by-load figure, because its netlist could not be read. Its
+  netlist view has the same name clash, so R07's views are the last set
+  that every tool can read.
+* Power and IR drop through the SRAMs rest on the typical-only macro model
+  and are estimates, and so is SRAM timing, which carries a 10% derate in
+  its place.
+* LVS traces the metal to the cells' pins, because the kit has no LVS deck.
+  The kit states no antenna rule, so no antenna check is made.

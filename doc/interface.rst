@@ -8,16 +8,17 @@ Error vectors from the equalizers arrive on ``s_eq``. For each one the block
 returns an erasure flag on ``m_ers`` and updates the channel's interference
 map. Configuration packets share ``s_eq`` and are answered on ``m_ers``.
 
-This page gives everything that is seen at the ports: field layouts, fixed
-latencies, register map, arithmetic, and the outcome wherever requests meet.
-The bit-exact reference model in ``model/`` follows it.
+You can verify the block from what is given here, because every field,
+latency, register and calculation that shows at the ports is stated, and
+so is the outcome wherever two requests meet. The bit-exact reference model
+in ``model/`` follows it.
 
 Conventions
 -----------
 
 All ports are synchronous to the rising edge of ``clk``. A transfer happens
-in a cycle in which ``tvalid`` is high. Cycle *n* is the cycle in which an
-input is presented. The input is sampled at the edge that ends cycle *n*.
+in a cycle in which ``tvalid`` is high. Cycle *n* is the cycle in which you
+present an input. The input is sampled at the edge that ends cycle *n*.
 A latency of *L* means that the output beat of an input presented in cycle
 *n* is presented in cycle *n + L*. Every output is driven straight from a
 register, and every input goes straight into a register.
@@ -44,7 +45,7 @@ Name                          Value                                        At 2 
 ============================= ============================================ ==============
 
 The block is built with two sections, the value that brings it nearest
-its planned size.
+its planned size, so you see the values of the last column.
 
 Ports
 -----
@@ -76,8 +77,8 @@ Channels are numbered 0 to 4. A channel value of 5 to 7 is a broken rule.
 Stream rules
 ------------
 
-The sources promise the following. The block defines an outcome for every
-broken rule, so the bench can break them on purpose.
+Your sources must keep the following rules. The block defines an outcome
+for every broken rule, so a testbench can break them on purpose.
 
 * Two beats of one channel on ``s_smp`` are at least five cycles apart.
   So are two beats of one channel on ``s_eq``, error vectors and
@@ -288,7 +289,7 @@ Address Name        Access Fields                                             Re
                            section *s*, for *s* below N (tracker's view)
 ======= =========== ====== ================================================== ===========
 
-A write to STATUS or GSTATUS clears the bits written as one. An event in
+A write to STATUS or GSTATUS clears the bits that you write as one. An event in
 the same cycle as the clear sets its bit again. The response to a write
 returns the register after the write.
 
@@ -484,10 +485,10 @@ The table ``T`` is 131072, 77376, 40884, 20753, 10417, 5213, 2607, 1304,
 Reset
 -----
 
-``rst_n`` is held low for at least two cycles. From the cycle after the first edge at
+Hold ``rst_n`` low for at least two cycles. From the cycle after the first edge at
 which it is sampled low both ``tvalid`` outputs are low, inputs are ignored, and
-every register returns to its reset value. A beat presented in the first
-cycle in which ``rst_n`` is high is accepted. After reset every channel is
+every register returns to its reset value. A beat that you present in the
+first cycle in which ``rst_n`` is high is accepted. After reset every channel is
 down, in 4K mode, with no notch, and its map is cleared as above.
 
 Outcomes where requests meet

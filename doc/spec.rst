@@ -6,9 +6,9 @@ downstream OFDM samples of a DOCSIS 4.0 modem, and tells the LLR demappers
 which subcarriers to erase. One instance serves all five OFDM channels of
 the chip, time-interleaved. It is closed in ASAP7 at 1.0625 GHz (941 ps) at
 the slow corner (SS, 0.63 V, 100 C) with on-chip variation, and laid out
-flat as one level. What is seen at the ports is specified in
-the Gladstone-ICU interface document. This page describes how the block is
-built.
+flat as one level. You find what is seen at the ports in the Gladstone-ICU
+interface document, and what the chip must provide around the block in the
+integration notes. Figures that come from a run name it (``runs/``).
 
 Units
 -----
@@ -43,8 +43,8 @@ every flop behind a gate sees the reset edge.
 Beat pipeline
 ~~~~~~~~~~~~~
 
-A beat presented on ``s_eq`` in cycle *e* moves through these registers.
-Stage *Sk* is the register loaded at the end of cycle *e + k*.
+A beat that you present on ``s_eq`` in cycle *e* moves through these
+registers. Stage *Sk* is the register loaded at the end of cycle *e + k*.
 
 ===== ======================= ==================================================
 Stage Module                  Work in the cycle before the register
@@ -265,6 +265,26 @@ ahead of the work they open for.
 It also holds the SRAMs' ``ce_in`` and ``we_in`` low, so shift never
 writes a macro.
 
+The clock-tree stage (``flow/cts.tcl``) builds the tree from a
+``BUFx12_ASAP7_75t_L`` root with ``BUFx4``, ``BUFx8`` and ``BUFx12``
+buffers, with clock wires estimated on M5, where the trunk runs. It then
+does three things that you would not get from the tree builder alone.
+
+* Each SRAM gate is upsized to ``ICGx4_ASAP7_75t_L``, because an ``ICGx1``
+  drives the macro's 25 fF clock pin with a slow edge that the tree
+  builder would otherwise balance against.
+* Each SRAM clock must lead the register mean by 45 ps at FF, because the
+  macro's inputs need 50 ps of hold and 8 ps of uncertainty, which a
+  flop's own clock to output covers only in part. A gate that lags is hung
+  one tree level higher, so that hold repair has few buffers to place in
+  the pin channels.
+* Slow clock edges are sharpened, and the port registers are balanced by
+  moving whole gated groups, on placement estimates and again on global
+  routes (``flow/port_clock.tcl``), because sign-off holds them within
+  47.05 ps of the mean clock arrival (see `Port budgets`_).
+
+The resulting insertion delays by corner are in the integration notes.
+
 Scan
 ~~~~
 
@@ -288,16 +308,26 @@ SRAM clock to output             218 ps typical, 240 ps with the derate
 SRAM input hold                  50 ps at every corner
 sample input and output          330 ps and 375 ps of the period outside the block
 error input and erasure output   470 ps and 425 ps outside the block
+port register window             47.05 ps from the mean clock arrival, every corner
 notch loop                       five registers: y, two multiplier stages, combine,
                                  scale and shift, subtract
 sample path                      ``L_SMP`` = 2 N + 2 registers, 14 at six sections
 erasure path                     ``L_ERS`` = 6 registers (S0 to S5)
 ================================ ==========================================================
 
-Every port goes straight into or out of a register, so the tightest port
-path is the sample output: 941 - 375 - 28 ps leaves 538 ps for the clock
-to output of the port register, the wire to the east pins, and the
-derates.
+Clock period and uncertainty
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+1.0625 GHz is a period of 941.18 ps, which the constraints round down to
+941 ps. The 28 ps of setup uncertainty (3% of the period) and 8 ps of hold
+uncertainty are the specification's. The block's own tree is propagated,
+so its skew is timed on every path and not taken from the uncertainty.
+A register-to-register path at
+SS therefore has 913 ps, less its setup time and the 5% derates on its
+launch, data and capture paths. The SRAM has a typical view only, so its
+own delays take 10% in place of 5%, and its read data leaves the macro
+240 ps after the clock. The wrapper captures that data in the cycle after
+the read, so the read path has a whole cycle.
 
 The notch loop holds a 20 by 12 complex multiply, the scale, the shift by
 ``k`` and a subtraction in five cycles, because each channel's next sample
@@ -311,30 +341,141 @@ The erasure path allows two cycles for the transport between the north
 pins and the SRAM row (S1 to S2 and S4 to S5), one for the macro's read
 and one for the capture in the wrapper.
 
+Port budgets
+~~~~~~~~~~~~
+
+Every port budget counts from the mean clock arrival at the block's
+registers. What is left inside the block is the period less the budget
+outside and the setup uncertainty.
+
+========================= ============= ============ ===================================
+Ports                     Outside       Inside       What the inside time must hold
+========================= ============= ============ ===================================
+``s_smp_*``               330 ps        583 ps       input buffer, wire from the west
+                                                     pins, setup of the port register
+``m_fft_*``               375 ps        538 ps       clock to output of the port
+                                                     register, wire to the east pins
+``s_eq_*``, ``rst_n``,    470 ps        443 ps       input buffer, wire from the north
+``scan_en``, ``scan_in``                             or south pins, setup
+``m_ers_*``, ``scan_out`` 425 ps        488 ps       clock to output, wire to the pins
+========================= ============= ============ ===================================
+
+Every port goes straight into or out of a register, so each of these paths
+holds one register, a buffer and a wire. A port register that is clocked
+*w* ps late or early moves its path by *w*, and the chip times the path
+against the mean. Sign-off therefore holds every register on a port path
+within 5% of the period (47.05 ps) of the mean clock arrival at every
+corner, which the clock-tree stage balances for (R09: 44.4 ps at SS).
+
+The minimum delays are 0 ps on every port, so an input may change at the
+mean clock arrival and an output must not change before it. The hold
+uncertainty of 8 ps applies on top.
+
+Repair margins
+~~~~~~~~~~~~~~
+
+Each repair in the flow asks for more slack than sign-off needs, because
+the parasitics that it repairs on are estimates until the final extraction.
+Time margins are in ps, and slew and capacitance margins in percent of the
+limit.
+
+=================== ======================== ======================== ==================
+Stage               Repair                   Margin                   Parasitics
+=================== ======================== ======================== ==================
+placement           ``repair_design`` after  none                     placement estimate
+                    ``buffer_ports``
+clock tree          ``repair_timing -setup`` 10 ps                    placement estimate
+clock tree          ``repair_timing -hold``, 10 ps                    placement estimate
+                    up to four rounds
+global route        ``repair_design``        slew 15%, capacitance    global routes
+                                             20%
+global route        ``repair_timing -setup`` 5 ps                     global routes
+global route        ``repair_timing -hold``, 10 ps                    global routes
+                    then up to three rounds
+                    after routing again
+ECO, step 1         ``repair_timing -setup`` 3 ps                     extraction
+                    by SLVT swaps only
+ECO, step 2         ``repair_timing -setup`` 3 ps setup, 5 ps hold    extraction
+                    and ``-hold``
+=================== ======================== ======================== ==================
+
+The values and their reasons are those of the scripts, which R09 ran as
+they stand now.
+
+* Placement (``flow/detail_place.tcl``) repairs slew, capacitance and
+  fanout with the tool's defaults. Its timing is an estimate that the clock
+  tree replaces, so a margin there would buy nothing.
+* The clock-tree stage (``flow/cts.tcl``) keeps 10 ps for setup and hold.
+  The hold margin covers the step from estimated to extracted parasitics.
+  The hold repair is called again while either corner misses, because it
+  can stop with endpoints left (RSZ-0064). Setup kept less than that step
+  in both runs: setup fell from +9.1 ps after the tree to -26.2 ps after
+  detailed routing in R07, and from +0.8 ps to -21.8 ps in R09, and the ECO
+  took it back.
+* The global-route stage (``flow/global_route.tcl``) repairs slew with 15%
+  and capacitance with 20% in hand, because detailed routes come out longer
+  than the global estimates on a few nets. In R05, without those margins,
+  five pins broke the 320 ps slew limit at SS by up to 6% and one driver
+  the capacitance limit by 12%. R07, also without them, left 5 pins over
+  in slew and 1 in capacitance, and R09, with them, none. Setup keeps 5 ps
+  and hold 10 ps. Hold is repaired again after the hold buffers are
+  legalized and routed, because their final places and routes take hold
+  back from the SRAM read captures. R09 still came out of detailed routing at -15.2 ps
+  (SS) and -11.8 ps (FF) of hold, so this margin did not cover the step.
+* The ECO (``flow/eco.tcl``) works on the extracted final database, where
+  the estimate is gone, so its margins are small: 3 ps for the SLVT swaps
+  and for setup in step 2, and 5 ps for hold. R09 ended at +4.9 ps of
+  setup and +0.57 ps of hold at FF in sign-off, so the hold repair did not
+  reach its margin after the hold buffers were routed.
+
 Floorplan
 ---------
 
 The core is a rectangle at 1.6:1 whose area makes the synthesized cells
 and the ten macros fill 53% of it. The flow derives it from the netlist
-(``flow/floorplan.py``), so the figure follows synthesis; the RTL freeze
-below fixes it.
-At two sections the synthesized cells take 10,060 um2 and the macros
-14,045 um2, so the core needs 45,460 um2, which rounds up to whole rows
-and sites as 270.0 by 168.75 um. The die adds a margin of eight rows
-(2.16 um) above and below and 3.46 um on each side, so it is 276.9 by
-173.1 um.
+(``flow/floorplan.py``), so the figure follows synthesis, and the RTL
+freeze below fixes it.
 
-The ten SRAMs (16.72 by 84 um each, 14,045 um2 together) stand in a row
-along the south edge of the core, a mirrored pair for each channel. The
-macro's pins are all on its west edge (M4), so the west macro of each pair
-is mirrored and both pin edges face a shared channel of about 10 um, where
+================================ ================================================
+Size                             Derivation
+================================ ================================================
+standard cells                   10,059.7 um2 at two sections (synthesis of R07
+                                 and R09)
+macros                           ten of 16.72 by 84 um, 14,044.8 um2
+area at 53%                      24,104.5 / 0.53 = 45,480 um2
+core height                      square root of 45,480 / 1.6 = 168.60 um, up to
+                                 whole 0.27 um rows: 625 rows, 168.75 um
+core width                       1.6 x 168.75 = 270.0 um, exactly 5,000 sites of
+                                 0.054 um
+core                             270.0 by 168.75 um, 45,562.5 um2, 52.90%
+                                 utilization, 1.600:1
+die margin                       8 rows (2.16 um) above and below, 1.6 x 2.16 =
+                                 3.456 um on each side, so the die keeps 1.6:1
+die                              276.912 by 173.070 um, 47,925.2 um2
+================================ ================================================
+
+Rounding up to whole rows and sites leaves the utilization at 52.90%, and
+the floorplan reports of R07 and R09 give exactly this core and die. After
+routing, with the clock tree and the hold buffers, cells and macros fill
+59% of the core (R07, R09). The die stays under the outline of 47,926 um2
+that the sign-off limits fix.
+
+SRAM row
+~~~~~~~~
+
+The ten SRAMs stand in a row along the south edge of the core, at
+y = 2.16 um, a mirrored pair for each channel. The macro's pins are all on
+its west edge (M4), so the west macro of each pair (the even words) is
+mirrored and both pin edges face a shared channel of about 10 um, where
 the channel's map controller and the hold buffers of the 50 ps SRAM hold
-time are placed. A gap in the middle of the row carries the clock and test
-pins and the clock trunk. Each pair with its channel is 43.4 um wide, so
-the five pairs take 217.2 um; two pairs stand west of the gap and three
-east of it, which leaves a gap of 52.8 um. Each macro has a keep-out of
-four rows (1.08 um), and the rows beside the macros are tapped like every
-other row.
+time are placed. Each pair with its channel is 2 x 16.72 + 10 = 43.44 um
+wide, so the five pairs take 217.2 um of the 270.0 um core and leave a gap
+of 52.8 um. Channels 0 and 1 stand west of the gap and channels 2 to 4
+east of it, so the gap runs from x = 90.336 to 143.136 um. It carries the
+clock and test pins and the clock trunk, and the script refuses a gap under
+15 um. Each macro has a keep-out of four rows (1.08 um), and the rows beside
+the macros are tapped like every other row, with taps 25 um apart in a
+checkerboard. The row with its keep-out ends at y = 87.24 um.
 
 Above the row, the cascade runs west to east through the middle band,
 from the sample input registers at the west edge to the output registers
@@ -343,9 +484,37 @@ rotator and erasure transmitter lie in the north band under their pins:
 error input on the west half of the north edge, erasure output on the east
 half. The detector sits above the middle of the SRAM row.
 
-Signals use M1 to M7. The power grid has rails on M1 and M2, straps up to
-M7, and straps on M8 and M9 that carry only power. The block's supply pins
-are on M9.
+Pins
+~~~~
+
+The pins follow the data flow. The sample streams take the west and east
+edges on M4, above the SRAM row, at a pitch of at most 0.96 um. The error
+and erasure streams take the west and east halves of the north edge on M5,
+at a pitch of at most 1.92 um. The clock, reset and scan pins take the
+south edge on M5, inside the gap of the SRAM row, with each chain's input
+and output side by side. The pin map is in the integration notes.
+
+Power grid
+~~~~~~~~~~
+
+Signals use M1 to M7. The power grid (``flow/pdn.tcl``) has rails on M1
+and M2, straps on M5 to M7, and straps on M8 and M9 that carry only power.
+The block's supply pins are its M9 straps.
+
+====== ============ ========= ================================================
+Layer  Width        Pitch     Use
+====== ============ ========= ================================================
+M1, M2 0.018 um     0.54 um   rails along the rows
+M5     0.12 um      5.4 um    straps, and at 2.7 um over each SRAM to reach its
+                              M4 supply
+M6     0.288 um     5.4 um    straps
+M7     0.544 um     21.6 um   straps
+M8     1.6 um       21.6 um   straps, power only
+M9     1.6 um       21.6 um   straps, power only, and the block's supply pins
+====== ============ ========= ================================================
+
+The vias from M6 up use a cut pitch of 0.078 um (0.114 um from M8 to M9),
+because the kit's via arrays break V6, V7 and V8 spacing at the default.
 
 RTL freeze
 ----------

@@ -17,6 +17,8 @@ PERIOD_NS = 0.941
 SCOPE = "power_top/tb/dut"
 MIN_ANNOTATED = 0.95
 GROUPS = ["Sequential", "Combinational", "Clock"]
+SRAM_MASTER = "fakeram_256x128"
+SRAM_FULL_ACCESS_MW = 1.5
 
 TRACE_TOP = """\
 // Bench wrapper that writes the activity of the design under test
@@ -105,6 +107,45 @@ def read_report(check, run, text):
     return rows, share
 
 
+def sram_access(netlist_text, saif):
+    """Share of cycles with ce_in high, averaged over the SRAMs of the netlist, or None if unreadable."""
+    macros = {name.lstrip("\\") for name in
+              re.findall(rf"^\s*{SRAM_MASTER}\s+(\S+)", netlist_text, re.MULTILINE)}
+    if not macros or not saif.is_file():
+        return None
+    high = {}
+    current = None
+    with open(saif, errors="replace") as handle:
+        for line in handle:
+            text = line.strip()
+            if text.startswith("(INSTANCE "):
+                current = text.split()[1].replace("\\", "")
+            elif current in macros and text.startswith("(ce_in "):
+                match = re.match(r"\(ce_in\s+\(T0 (\d+)\)\s+\(T1 (\d+)\)", text)
+                if match:
+                    high[current] = int(match.group(2)) / max(1, int(match.group(1)) + int(match.group(2)))
+    if set(high) != macros:
+        return None
+    return sum(high.values()) / len(macros)
+
+
+def sram_estimates(check, netlist_text, folder):
+    """SRAM power estimate of each run: every macro at full access for the workload, scaled by access elsewhere."""
+    access = {run: sram_access(netlist_text, folder / f"{run}.saif") for run in RUNS}
+    count = len(re.findall(rf"^\s*{SRAM_MASTER}\s", netlist_text, re.MULTILINE))
+    bound = count * SRAM_FULL_ACCESS_MW
+    if any(value is None for value in access.values()) or access["workload"] <= 0:
+        check.say(f"SRAM access not readable from the activity files, every load given the full-access bound "
+                  f"{bound:.1f} mW")
+        return {run: {"access": None, "estimate": bound} for run in RUNS}, count, False
+    full = access["workload"]
+    estimates = {run: {"access": access[run], "estimate": bound * access[run] / full} for run in RUNS}
+    for run in RUNS:
+        check.say(f"test={run}: SRAM ce_in high in {100 * estimates[run]['access']:.1f}% of cycles, "
+                  f"estimate {estimates[run]['estimate']:.2f} mW (not in the shares)")
+    return estimates, count, True
+
+
 def main():
     options = arguments()
     check = Check("power_by_load")
@@ -176,21 +217,34 @@ def main():
     full = table["workload"]["total"]
     if full <= 0:
         check.cannot("workload power is zero")
+
+    # Estimate the SRAMs from the requirement's full-access figure, outside the shares
+    srams, macro_count, scaled = sram_estimates(check, netlist_text, folder)
+    if scaled:
+        sram_note = (f"SRAM estimate, typical-only model, not in the shares: {macro_count} macros x "
+                     f"{SRAM_FULL_ACCESS_MW} mW at full access for the workload, scaled for partial and idle by "
+                     "the share of cycles with ce_in high against the workload's")
+    else:
+        sram_note = (f"SRAM estimate, typical-only model, not in the shares: {macro_count} macros x "
+                     f"{SRAM_FULL_ACCESS_MW} mW, the full-access bound for every load (access not readable)")
     lines = ["Standard-cell power at TT (0.7 V, 25 C), averaged over each whole bench run on the netlist",
              f"Database {database}, " + ("wires estimated from placement" if options.estimate
                                           else f"parasitics {spef}"),
-             "The SRAM macros' own power is left out (" +
+             "The SRAM macros' own power is left out of the shares; their Liberty model gives " +
              ", ".join(f"{run} {1e3 * table[run]['macro']:.3f} mW" for run in RUNS) +
-             ", an estimate from the typical-only model)",
+             ", an estimate from the typical-only model",
+             sram_note,
              "",
              f"{'run':<10} {'total mW':>10} {'internal mW':>12} {'switching mW':>13} {'leakage mW':>11} "
-             f"{'to workload':>12} {'limit':>7}"]
+             f"{'to workload':>12} {'limit':>7} {'SRAM access':>12} {'SRAM est. mW':>13}"]
     for run in RUNS:
         row = table[run]
         ratio = row["total"] / full
         limit = f"{100 * LIMITS[run]:.0f}%" if run in LIMITS else "-"
+        access = "-" if srams[run]["access"] is None else f"{100 * srams[run]['access']:.1f}%"
         lines.append(f"{run:<10} {1e3 * row['total']:>10.3f} {1e3 * row['internal']:>12.3f} "
-                     f"{1e3 * row['switching']:>13.3f} {1e3 * row['leakage']:>11.3f} {100 * ratio:>11.1f}% {limit:>7}")
+                     f"{1e3 * row['switching']:>13.3f} {1e3 * row['leakage']:>11.3f} {100 * ratio:>11.1f}% {limit:>7} "
+                     f"{access:>12} {srams[run]['estimate']:>13.2f}")
     text = "\n".join(lines) + "\n"
     output = folder.parent / "power_by_load.txt"
     output.write_text(text)

@@ -42,12 +42,18 @@ proc extract_final {} {
 }
 
 # List what is left to repair
+# The routed database must keep 5 ps of setup and hold slack, so that the verdict does not rest on the few
+# picoseconds by which the routing of one run differs from the next. Repairs aim at 10 ps, because routing the
+# touched nets again took 4.4 ps of the hold slack that step 2 had left in R09. The specification derives both.
+set keep_ps 5.0
+set aim_ps 10.0
 proc misses {} {
+  global keep_ps
   set left {}
   foreach corner {slow fast} {
     set scene [sta::find_scene $corner]
-    if {[sta::worst_slack_scene $scene max] < 0} { lappend left "setup at $corner" }
-    if {[sta::worst_slack_scene $scene min] < 0} { lappend left "hold at $corner" }
+    if {[sta::time_sta_ui [sta::worst_slack_scene $scene max]] < $keep_ps} { lappend left "setup at $corner" }
+    if {[sta::time_sta_ui [sta::worst_slack_scene $scene min]] < $keep_ps} { lappend left "hold at $corner" }
   }
   sta::redirect_string_begin
   report_check_types -max_slew -max_capacitance -max_fanout -violators
@@ -100,7 +106,7 @@ set before [masters]
 if {[lsearch -glob $left "setup*"] >= 0} {
   global_route -start_incremental
   set incremental 1
-  repair_timing -setup -setup_margin 3 -sequence vt_swap -skip_last_gasp
+  repair_timing -setup -setup_margin $aim_ps -sequence vt_swap -skip_last_gasp
   set swapped 0
   dict for {inst master} [masters] {
     if {[dict exists $before $inst] && [dict get $before $inst] ne $master} { incr swapped }
@@ -138,8 +144,8 @@ if {[catch {
     foreach term [$net getITerms] { lappend terms "[[$term getInst] getName]/[[$term getMTerm] getName]" }
     dict set pins $net [lsort $terms]
   }
-  repair_timing -setup -setup_margin 3
-  repair_timing -hold -hold_margin 5
+  repair_timing -setup -setup_margin $aim_ps
+  repair_timing -hold -hold_margin $aim_ps
 
   # Legalize only the new and resized cells
   # Every other cell is locked, so that placement and timing stay as extracted.

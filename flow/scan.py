@@ -53,13 +53,29 @@ def swap(block):
     print(f"scan: {swapped} flops swapped to SDFH, shift enable on scan_en")
 
 
-def serpentine(flops):
-    """Up the west half of a stripe and down its east half."""
-    ordered = sorted(flops, key=lambda item: item[1])
-    middle = len(ordered) // 2
-    west = sorted(ordered[:middle], key=lambda item: (item[2], item[1]))
-    east = sorted(ordered[middle:], key=lambda item: (-item[2], item[1]))
-    return west + east
+def clock_group(inst):
+    """The clock gate or port that clocks a flop, through any buffers."""
+    net = inst.findITerm("CLK").getNet()
+    for _ in range(32):
+        if net is None:
+            break
+        if list(net.getBTerms()):
+            return "clock port"
+        driver = next((term for term in net.getITerms() if term.isOutputSignal()), None)
+        if driver is None:
+            break
+        cell = driver.getInst()
+        if not re.match(r"(BUF|INV|CKINV|HB)", cell.getMaster().getName()):
+            return cell.getName()
+        net = cell.findITerm("A").getNet()
+    sys.exit(f"scan: no clock source found for {inst.getName()}")
+
+
+def group_order(members):
+    """Columns 10 um wide, up one and down the next."""
+    column = {id(item): int(item[1] // 10.0) for item in members}
+    return sorted(members, key=lambda item: (column[id(item)],
+                                             item[2] if column[id(item)] % 2 == 0 else -item[2]))
 
 
 def remove_dangling(block, net):
@@ -78,22 +94,45 @@ def remove_dangling(block, net):
 
 
 def stitch(block, report_path):
-    """Eight chains of equal length, one per vertical stripe, from scan_in[i] to scan_out[i]."""
+    """Eight chains of equal length over the clock-gated groups, from scan_in[i] to scan_out[i]."""
     flops = []
+    dbu = block.getDbUnitsPerMicron()
     for inst in block.getInsts():
         if SCAN_FLOP.fullmatch(inst.getMaster().getName()):
             box = inst.getBBox()
-            flops.append((inst, (box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2))
+            flops.append((inst, (box.xMin() + box.xMax()) / 2 / dbu, (box.yMin() + box.yMax()) / 2 / dbu))
     if len(flops) < CHAINS:
         sys.exit(f"scan: only {len(flops)} scan flops")
-    flops.sort(key=lambda item: (item[1], item[2]))
+
+    # Keep each clock-gated group together
+    # Flops under one gate share a branch of the tree, so a chain that stays inside a group needs little hold
+    # repair in shift, where one that hops between groups meets their full skew (R09: 11,718 hold buffers on
+    # 4,227 such hops). Groups are ordered in eight vertical stripes by their centroid, up one stripe and down
+    # the next, and each chain takes an equal share of the sequence.
+    groups = {}
+    for item in flops:
+        groups.setdefault(clock_group(item[0]), []).append(item)
+    die = block.getDieArea()
+    stripe_width = (die.xMax() - die.xMin()) / dbu / CHAINS
+    centres = {}
+    for name, members in groups.items():
+        x = sum(item[1] for item in members) / len(members)
+        y = sum(item[2] for item in members) / len(members)
+        stripe = min(CHAINS - 1, int(x // stripe_width))
+        centres[name] = (stripe, y if stripe % 2 == 0 else -y, name)
+    sequence = []
+    for name in sorted(groups, key=lambda name: centres[name]):
+        sequence += group_order(groups[name])
+    owner = {id(item): name for name, members in groups.items() for item in members}
+    hops = sum(owner[id(first)] != owner[id(second)] for first, second in zip(sequence, sequence[1:]))
+    print(f"scan: {len(flops)} flops in {len(groups)} clock groups, {hops} hops between groups")
 
     tie_nets = set()
     lines = []
     start = 0
     for chain in range(CHAINS):
         length = len(flops) // CHAINS + (chain < len(flops) % CHAINS)
-        members = serpentine(flops[start:start + length])
+        members = sequence[start:start + length]
         start += length
 
         # Run the chain from its input port through every flop

@@ -134,8 +134,8 @@ Scan
 
 Scan is full. The block holds eight chains, each from ``scan_in[i]`` to
 ``scan_out[i]``, of 1,268 flops (chains 0 to 5) and 1,267 flops (chains 6
-and 7), in R07 and R09 alike. The flops are stitched by location after
-placement, and the order of each chain is in
+and 7), in R07 and R09 alike. The flops are stitched after placement, one
+clock-gated group after another, and the order of each chain is in
 ``build/flow/reports/scan_chains.txt``. Every flop is an ``SDFH`` with only
 an inverted output, so each chain inverts the data at every flop, and your
 patterns must follow that.

@@ -290,10 +290,20 @@ Scan
 
 Scan is full. After synthesis every flop is swapped for its ``SDFH`` twin
 of the same drive, and after global placement the flops are stitched into
-eight chains of balanced length by location, from ``scan_in[i]`` to
-``scan_out[i]``. ``SDFH`` has only an inverted output, so each chain
-inverts at every flop. The RTL ties ``scan_out`` low until the chains are
-stitched.
+eight chains of balanced length, from ``scan_in[i]`` to ``scan_out[i]``.
+``SDFH`` has only an inverted output, so each chain inverts at every flop.
+The RTL ties ``scan_out`` low until the chains are stitched.
+
+The stitch keeps the flops of each clock gate together. Flops under one
+gate share a branch of the clock tree, so a chain that stays inside a group
+needs little hold repair in shift, where a hop between two groups meets
+their whole skew. With chains by location alone, R09 had 4,227 such hops,
+and 11,783 of its 14,932 hold buffers sat on shift paths, most of them on
+hops with up to 114 ps of skew at FF. The groups (313 in R10's netlist) are
+ordered in eight vertical stripes by their centroids, up one stripe and
+down the next, and each group's flops run in columns 10 um wide. That
+leaves 312 hops between groups. Each chain then takes an equal share of
+the sequence, so a chain can start or end inside a group.
 
 Timing budgets
 --------------
@@ -393,14 +403,16 @@ global route        ``repair_timing -setup`` 5 ps                     global rou
 global route        ``repair_timing -hold``, 10 ps                    global routes
                     then up to three rounds
                     after routing again
-ECO, step 1         ``repair_timing -setup`` 3 ps                     extraction
+ECO, trigger        worst slack of either    under 5 ps               extraction
+                    corner
+ECO, step 1         ``repair_timing -setup`` 10 ps                    extraction
                     by SLVT swaps only
-ECO, step 2         ``repair_timing -setup`` 3 ps setup, 5 ps hold    extraction
+ECO, step 2         ``repair_timing -setup`` 10 ps setup, 10 ps hold  extraction
                     and ``-hold``
 =================== ======================== ======================== ==================
 
-The values and their reasons are those of the scripts, which R09 ran as
-they stand now.
+R09 ran the clock-tree and global-route values as they stand. The ECO
+values were raised after R09, and R11 is the first run with them.
 
 * Placement (``flow/detail_place.tcl``) repairs slew, capacitance and
   fanout with the tool's defaults. Its timing is an estimate that the clock
@@ -422,11 +434,16 @@ they stand now.
   legalized and routed, because their final places and routes take hold
   back from the SRAM read captures. R09 still came out of detailed routing at -15.2 ps
   (SS) and -11.8 ps (FF) of hold, so this margin did not cover the step.
-* The ECO (``flow/eco.tcl``) works on the extracted final database, where
-  the estimate is gone, so its margins are small: 3 ps for the SLVT swaps
-  and for setup in step 2, and 5 ps for hold. R09 ended at +4.9 ps of
-  setup and +0.57 ps of hold at FF in sign-off, so the hold repair did not
-  reach its margin after the hold buffers were routed.
+* The ECO (``flow/eco.tcl``) works on the extracted final database, and
+  its timing is the sign-off timing: in R09 the ECO's own report and
+  sign-off agreed to 0.1 ps (setup +4.9 ps at SS, hold +0.6 and +0.57 ps at
+  FF). The routed database must therefore keep a margin of its own, so that
+  the verdict does not rest on the difference between one run's routing and
+  the next. That difference was 0.8 ps of setup between R05 and R07, and
+  the ECO keeps 5 ps, about six times as much. It starts when either corner
+  has less than 5 ps of setup or hold slack, and it repairs to 10 ps,
+  because routing the nets that step 2 touched took 4.4 ps of the hold that
+  it had left in R09 (5 ps asked, +0.6 ps after routing).
 
 Floorplan
 ---------

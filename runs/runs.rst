@@ -32,4 +32,8 @@ R09   b0e6281   make signoff      +4.9 ps    0           +7.95 ps SS, 0         
                 (clean checkout;                         +0.57 ps FF
                 FAIL: cell and
                 net names)
+R10   48dfe9e   make signoff      -21.8 ps   -23.6 ps    -15.1 ps SS, 0         0     26,614 (CTS) r10_names.rst
+                (clean checkout;  (routed,   (routed,    -11.7 ps FF
+                stopped in the    before     before      (routed,
+                ECO)              ECO)       ECO)        before ECO)
 ===== ========= ================= ========== =========== ============ ========= ===== ============ =========================

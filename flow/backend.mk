@@ -4,7 +4,7 @@ FLOW_KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 FLOW_VIEWS := $(FLOW_BUILD)/views
 FLOW_BACKEND := flow/backend.tcl
 
-.PHONY: cts groute droute finish eco gds views picture routed-picture
+.PHONY: cts groute droute finish eco gds views picture routed-picture clock-detail
 
 cts: $(FLOW_BUILD)/4_cts.odb $(FLOW_REPORTS)/4_cts.clock.txt
 groute: $(FLOW_BUILD)/5_1_groute.odb
@@ -46,6 +46,12 @@ $(FLOW_REPORTS)/%.clock.txt: $(FLOW_BUILD)/%.odb flow/clock_report.tcl $(FLOW_BA
 	FLOW_CLOCK_STAGE=$* $(OPENROAD) -log $(FLOW_LOGS)/$*_clock.log flow/clock_report.tcl
 
 $(FLOW_REPORTS)/final.clock.txt: $(FLOW_BUILD)/final.spef
+
+# Clock pins over 50 ps at TT, hold buffers by class and insertion delay by part
+$(FLOW_REPORTS)/%.clock_detail.txt: $(FLOW_BUILD)/%.odb flow/clock_detail.tcl $(FLOW_BACKEND)
+	FLOW_CLOCK_STAGE=$* $(OPENROAD) -log $(FLOW_LOGS)/$*_clock_detail.log flow/clock_detail.tcl
+
+clock-detail: $(foreach stage,4_cts 5_1_groute final,$(FLOW_REPORTS)/$(stage).clock_detail.txt)
 
 # Stream the layout
 $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.def flow/gds.py

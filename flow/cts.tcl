@@ -41,6 +41,12 @@ dict for {gate pin} $sram_gates {
   replace_cell [$gate getName] ICGx4_ASAP7_75t_L
 }
 
+# Sharpen slow clock edges ahead of the SRAM lead, so that the lead counts the new buffers
+source flow/port_clock.tcl
+if {$port_balance ne "off"} {
+  sharpen_clock_edges cts
+}
+
 # Lead the SRAM clocks
 # The macro inputs need 50 ps of hold plus 8 ps of uncertainty, and a flop's own clock to output covers about
 # 15 ps at FF. A gate whose macro clock does not lead the register mean by this much at FF is hung one tree
@@ -86,12 +92,13 @@ while {1} {
 # move (flow/port_clock.tcl, balance_port_groups), here on placement estimates and again at global route.
 # FLOW_PORT_BALANCE=registers runs the earlier trial that moved single registers and copied their gates (R06),
 # and FLOW_PORT_BALANCE=off leaves the tree as built.
-source flow/port_clock.tcl
+# Raising gates hangs their clock inputs on wider tree nets, so the edges are checked again after the balance.
 if {$port_balance eq "groups"} {
-  sharpen_clock_edges
+  sharpen_clock_edges cts
   balance_port_groups 8 15.0 cts
+  sharpen_clock_edges cts
 } elseif {$port_balance eq "registers"} {
-  sharpen_clock_edges
+  sharpen_clock_edges cts
   balance_port_registers 6
 } elseif {$port_balance ne "off"} {
   utl::error FLW 32 "FLOW_PORT_BALANCE is $port_balance, not groups, registers or off"

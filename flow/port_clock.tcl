@@ -1,6 +1,6 @@
 # Clock edges and port registers after the tree
 #
-# Sourced by the clock tree stage once the tree is built and the SRAM clocks lead, ahead of timing repair.
+# Sourced by the clock tree stage once the tree is built, ahead of the SRAM lead and timing repair.
 # Both steps act on the slow corner, where the tree's spread is widest, and the fast corner follows it.
 
 # Sta pins of a net with the given direction
@@ -22,58 +22,143 @@ proc cell_input {pin} {
   return [lindex $inputs 0]
 }
 
-# Sharpen slow clock edges
-# A leaf net whose registers lie far apart gives them a slow edge: in R05 four register clock pins reached
-# 75.7 ps at TT against the 60 ps limit, and one BUFx4 at the middle of such a net still gave 99 ps (a trial on
-# the R05 placement). The registers of each such net are cut into groups of up to five along the net's longer
-# side, and each group gets a BUFx4 among its registers. Leaf edges are mostly wire, which is the same at every
-# corner, so an edge over 55 ps at SS marks a net.
-proc sharpen_clock_edges {{limit_ps 55.0} {group 5}} {
-  sta::worst_slack_cmd max
-  set far {}
-  foreach pin [all_registers -clock_pins] {
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    if {[[$inst getMaster] isBlock]} continue
-    if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > $limit_ps} {
-      dict set far [get_nets -of_objects $pin] 1
-    }
-  }
+# Centre of a pin in microns
+proc term_location {term} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set count 0
-  foreach net [dict keys $far] {
-    # The registers on the net, with their places
-    set places {}
-    foreach pin [net_pins $net input] {
-      set inst [sta::sta_to_db_inst [$pin instance]]
-      if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
-      lassign [$inst getLocation] x y
-      lappend places [list $pin [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-    }
-    if {[llength $places] < 2} continue
-    set xs [lmap place $places { lindex $place 1 }]
-    set ys [lmap place $places { lindex $place 2 }]
-    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
-      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-    set places [lsort -real -index $axis $places]
-    set groups [expr {int(ceil([llength $places] / double($group)))}]
-    set size [expr {int(ceil([llength $places] / double($groups)))}]
-    for {set first 0} {$first < [llength $places]} {incr first $size} {
-      set chunk [lrange $places $first [expr {$first + $size - 1}]]
-      set x 0.0
-      set y 0.0
-      foreach place $chunk {
-        set x [expr {$x + [lindex $place 1]}]
-        set y [expr {$y + [lindex $place 2]}]
-      }
-      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $net -load_pins [lmap place $chunk { lindex $place 0 }] \
-        -location [list [expr {$x / [llength $chunk]}] [expr {$y / [llength $chunk]}]] \
-        -buffer_name clock_edge -net_name clock_edge_net
-      incr count
-    }
+  if {[$term getObjectType] == $odb::dbBTermObj} {
+    set box [[lindex [$term getBPins] 0] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
   }
-  puts "clock edges: [dict size $far] leaf nets split among $count buffers"
-  detailed_placement
-  estimate_parasitics -placement
+  lassign [$term getAvgXY] found x y
+  if {!$found} { lassign [[$term getInst] getLocation] x y }
+  return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
+# Sharpen slow clock edges
+# A clock edge at a register far from its driver is slow: in R09 a BUFx4 of the first version of this step,
+# placed at the middle of five registers of which four lay together, reached the fifth over 85 um of leaf wire
+# (70.7 ps at TT against the 60 ps limit). Every net with a register or SRAM clock pin over the limit at SS is
+# cut by distance: the sink farthest from the driver and the sinks within reach of it get a leaf buffer of
+# their own at their centre, and so on until the rest lie within reach of the driver. The new buffer hangs on
+# the input net of the leaf's driver, beside it in the tree, so that its sinks keep about their arrival; only
+# where a gate drives the leaf does it go in series. Tree buffers, gates and dummy loads stay on the net, since
+# a buffer in front of a subtree delays all of it and unbalances the tree. Leaf nets are routed on the lower
+# layers, whose wires are slower than the M5 estimate of the clock-tree stage, so the global-route stage (stage
+# groute) sharpens again on its routes, opening the router's incremental mode around each round.
+# A buffer's leaf that reaches a register farther than far_um away is cut too, at that distance, whatever its
+# estimate: the router detours such wires around the SRAMs (R09: 94 um routed for 44 um of half-perimeter, 68.6 ps
+# at TT), and the next stage's fresh route can do so where the balance stage's routes did not.
+set ::clock_edges 0
+proc sharpen_clock_edges {stage {limit_ps 55.0} {reach_um 10.0} {far_um 35.0} {rounds 3}} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    if {$stage eq "groute"} { estimate_parasitics -global_routing } else { estimate_parasitics -placement }
+    sta::worst_slack_cmd max
+    set slow {}
+    set worst 0.0
+    set over {}
+    foreach pin [all_registers -clock_pins] {
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      set worst [expr {max($worst, $slew)}]
+      set term [sta::sta_to_db_pin $pin]
+      set net [$term getNet]
+      if {$slew > $limit_ps} {
+        dict set slow $net $reach_um
+        lappend over [list [get_full_name $pin] $slew]
+        continue
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || [dict exists $slow $net]} continue
+      if {![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} continue
+      lassign [term_location $driver] driver_x driver_y
+      lassign [term_location $term] x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $far_um} {
+        dict set slow $net $far_um
+      }
+    }
+    puts [format "clock edges at $stage, round %d: worst %.1f ps at SS, %d nets over %.1f ps or reaching over %.0f um" \
+      $round $worst [dict size $slow] $limit_ps $far_um]
+    if {![dict size $slow]} return
+    if {$stage eq "groute"} { global_route -start_incremental }
+    set added 0
+    dict for {net cut_um} $slow {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set from [term_location $driver]
+      set driver_inst [$driver getInst]
+      set upper ""
+      if {[regexp {^(BUF|HB)} [[$driver_inst getMaster] getName]]} {
+        set upper [[$driver_inst findITerm A] getNet]
+      }
+
+      # The sinks, farthest from the driver first: registers, SRAMs and the port balance's delay cells
+      set sinks {}
+      foreach term [$net getITerms] {
+        if {![$term isInputSignal]} continue
+        set inst [$term getInst]
+        if {![[$inst getMaster] isSequential] && ![string match port_clock_delay_* [$inst getName]]} continue
+        if {[string match ICG* [[$inst getMaster] getName]]} continue
+        lassign [term_location $term] x y
+        lappend sinks [list $term $x $y [expr {abs($x - [lindex $from 0]) + abs($y - [lindex $from 1])}]]
+      }
+      set sinks [lsort -real -decreasing -index 3 $sinks]
+
+      # Give each far group a leaf buffer at its centre
+      while {[llength $sinks] && [lindex $sinks 0 3] > $cut_um} {
+        lassign [lindex $sinks 0] - seed_x seed_y
+        set group {}
+        set rest {}
+        foreach sink $sinks {
+          lassign $sink term x y
+          if {[llength $group] < 8 && abs($x - $seed_x) + abs($y - $seed_y) <= $reach_um} {
+            lappend group $sink
+          } else {
+            lappend rest $sink
+          }
+        }
+        set sinks $rest
+        set x [expr {[tcl::mathop::+ {*}[lmap sink $group { lindex $sink 1 }]] / [llength $group]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap sink $group { lindex $sink 2 }]] / [llength $group]}]
+        # An SRAM clock pin or a large group takes the stronger buffer
+        set master BUFx4_ASAP7_75t_L
+        foreach sink $group {
+          if {[[[[lindex $sink 0] getInst] getMaster] isBlock]} { set master BUFx8_ASAP7_75t_L }
+        }
+        if {[llength $group] > 5} { set master BUFx8_ASAP7_75t_L }
+        incr ::clock_edges
+        while {[$block findInst "clock_edge_$::clock_edges"] ne "NULL" || \
+          [$block findNet "clock_edge_net_$::clock_edges"] ne "NULL"} { incr ::clock_edges }
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] "clock_edge_$::clock_edges"]
+        $buffer setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
+        $buffer setPlacementStatus PLACED
+        set out [odb::dbNet_create $block "clock_edge_net_$::clock_edges"]
+        $out setSigType CLOCK
+        [$buffer findITerm A] connect [expr {$upper ne "" ? $upper : $net}]
+        [$buffer findITerm Y] connect $out
+        foreach sink $group {
+          set term [lindex $sink 0]
+          $term disconnect
+          $term connect $out
+        }
+        incr added
+      }
+    }
+    puts "clock edges at $stage, round $round: $added buffers added"
+    if {!$added} {
+      foreach entry [lsort -real -decreasing -index 1 $over] {
+        puts [format "  %.1f ps at %s, within %.0f um of its driver" [lindex $entry 1] [lindex $entry 0] $reach_um]
+      }
+    }
+    detailed_placement
+    if {$stage eq "groute"} { global_route -end_incremental }
+    if {!$added} return
+  }
+  if {$stage eq "groute"} { estimate_parasitics -global_routing } else { estimate_parasitics -placement }
+  set worst [tcl::mathfunc::max {*}[lmap pin [all_registers -clock_pins] {
+    expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}
+  }]]
+  puts [format "clock edges at $stage: worst %.1f ps at SS after %d rounds" $worst $rounds]
 }
 
 # Put a chain of BUFx2 in front of one clock pin
@@ -364,9 +449,11 @@ proc hang_with_buffer {pin want} {
 # At the clock-tree stage (stage cts) the wires are estimated from placement. Routing has moved port registers
 # further from the mean (R05: 91.5 ps at the tree, 128.0 ps at sign-off), so a stage of its own
 # (flow/balance_groute.tcl, stage groute) balances again on global routes, opening the router's incremental
-# mode around each round.
+# mode around each round. There the slow edges that the routes show are sharpened first, so that the balance
+# counts their buffers, and once more after it, since a raised gate can hang its leaves on a longer net.
 proc balance_port_groups {rounds aim stage} {
   set step_ps 21.0
+  if {$stage eq "groute"} { sharpen_clock_edges groute }
   set pins [port_registers 1]
   puts "port registers: [llength $pins] (scan data ports included)"
   set sram_gates {}
@@ -457,6 +544,7 @@ proc balance_port_groups {rounds aim stage} {
     if {$stage eq "groute"} { global_route -end_incremental }
     if {![dict size $raised] && !$hung && !$delayed} break
   }
+  if {$stage eq "groute"} { sharpen_clock_edges groute }
   if {$stage eq "groute"} { estimate_parasitics -global_routing } else { estimate_parasitics -placement }
   set delays 0
   set leaves 0

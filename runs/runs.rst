@@ -36,4 +36,11 @@ R10   48dfe9e   make signoff      -21.8 ps   -23.6 ps    -15.1 ps SS, 0         
                 (clean checkout;  (routed,   (routed,    -11.7 ps FF
                 stopped in the    before     before      (routed,
                 ECO)              ECO)       ECO)        before ECO)
+R11   e874459   make signoff      +10.1 ps   0           -11.2 ps SS, 0         0     25,929       r11_signoff.rst
+                (clean checkout;                         -5.45 ps FF
+                FAIL: hold, ECO
+                routing stopped)
+R12   c970809   clock edges to    +2.7 ps    not read    +2.3 ps SS,  0         not   not read     r12_clock_edges.rst
+                global route                             +9.1 ps FF               run
+                (side folder)
 ===== ========= ================= ========== =========== ============ ========= ===== ============ =========================

@@ -11,9 +11,9 @@ neither stream has backpressure. The streams themselves are specified in
 the interface document.
 
 The block is not signed off (see `What is not signed off`_). Each figure
-below names its run. R07 is the ``make signoff`` run from a clean checkout
-of commit 8e16018, and R09 the one from commit b0e6281, whose verdict
-failed on netlist names (``runs/``).
+below names its run. R11 is the latest ``make signoff`` run from a clean
+checkout, of commit e874459, and R07 an earlier one, of commit 8e16018
+(``runs/``).
 
 Clock
 -----
@@ -25,29 +25,28 @@ only). The jitter and skew that your clock brings to the block's pin must
 fit in that uncertainty. Scan shift uses the same pin at 100 MHz (10 ns).
 
 The block carries its own clock tree from ``clk`` to 10,152 clock pins
-(R07 and R09). Every port budget counts from the mean clock arrival at the block's
+(R07 to R11). Every port budget counts from the mean clock arrival at the block's
 registers, not from the pin. Treat ``clk`` as a sink with the mean
 insertion delay below, and balance your tree so that the chip registers
 that talk to the block see the edge when the block's registers see it on
-average. Sign-off holds the 183 port registers (R07 and R09) within
+average. Sign-off holds the 183 port registers (R07 to R11) within
 47.05 ps (5% of the period) of that mean at every corner.
 
 ====== ============== ===================== ======================== =======================
 Corner Conditions     Mean arrival at the   Earliest and latest      Port registers from
-                      registers (R07)       clock pin, rising (R07)  the mean, worst (R09)
+                      registers (R11)       clock pin, rising (R11)  the mean, worst (R11)
 ====== ============== ===================== ======================== =======================
-SS     0.63 V, 100 C  571.6 ps              432.0 to 697.8 ps        44.4 ps
-TT     0.70 V, 25 C   423.8 ps              323.5 to 527.0 ps        30.7 ps
-FF     0.77 V, 0 C    340.2 ps              261.7 to 430.6 ps        23.3 ps
+SS     0.63 V, 100 C  568.0 ps              428.8 to 693.3 ps        16.5 ps
+TT     0.70 V, 25 C   421.0 ps              321.6 to 515.3 ps        16.2 ps
+FF     0.77 V, 0 C    338.0 ps              261.3 to 416.1 ps        16.1 ps
 ====== ============== ===================== ======================== =======================
 
 The mean arrival is the sign-off command's ``clock_arrival_clk_func_*``
 figure, and the earliest and latest clock pins are the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk`` in the
-Liberty view of each corner. R09's tree, which balances the port registers
-by gated groups, puts the mean at 565.9, 419.3 and 336.3 ps. The port
-register window is taken from R09 because R07's tree left those registers
-up to 128.1 ps (SS) from the mean.
+Liberty view of each corner. R07's tree, which did not yet balance the
+port registers by gated groups, put the mean at 571.6, 423.8 and 340.2 ps
+and left those registers up to 128.1 ps (SS) from it.
 
 Reset
 -----
@@ -161,12 +160,12 @@ only.
 
 ============================ ============ =========== ======== =====================
 Load (bench run)             Standard     Share of    Limit    SRAM estimate
-                             cells (R07)  full load            (R07 database)
+                             cells (R11)  full load            (R11)
 ============================ ============ =========== ======== =====================
-full (``test=workload``)     33.041 mW    100%                 15.0 mW
-two of five channels         13.638 mW    41.3%       55%      8.5 mW
+full (``test=workload``)     32.983 mW    100%                 15.0 mW
+two of five channels         13.639 mW    41.4%       55%      8.5 mW
 (``test=partial``)
-idle, packet path alive      3.422 mW     10.4%       14%      5.8 mW
+idle, packet path alive      3.439 mW     10.4%       14%      5.9 mW
 (``test=idle``)
 ============================ ============ =========== ======== =====================
 
@@ -174,21 +173,19 @@ The SRAM figures are estimates from the typical-only model and are not in
 the shares. The workload is taken at full access, ten macros at 1.5 mW
 each. The other loads are scaled by the share of cycles in which the
 macros' ``ce_in`` is high against the workload's (22.5% for the workload,
-12.7% for two channels and 8.8% at idle, on R07's database). At idle those accesses are the
+12.7% for two channels and 8.8% at idle, in R11). At idle those accesses are the
 map clear after reset, so a longer idle period would lower that figure.
 The macro's own Liberty model gives 7.798, 4.959 and 3.806 mW for the three
-loads (R07), which is also an estimate. The SRAM estimate column was
-computed by the current script on R07's final database and extraction,
-which reproduces R07's standard-cell figures.
+loads (R07), which is also an estimate.
 
-The sign-off command's own figure for R07 is 55.8 mW on ``test=workload``
-in ``func`` at TT. It holds 33.0 mW of standard cells and 22.8 mW of
+The sign-off command's own figure for R11 is 55.7 mW on ``test=workload``
+in ``func`` at TT (R07: 55.8 mW). It holds 32.9 mW of standard cells and 22.8 mW of
 macros, which is the 7.8 mW of the macro's Liberty model and the 15.0 mW
 that the limits add at 1.5 mW per macro, and the command marks it an
 estimate for that reason.
 
 The block's share of the static IR drop is 3% per rail, with 1.5 mW per
-SRAM. R07 measured 1.02% (7.17 mV) on ``VDD`` and 1.07% (7.48 mV) on
+SRAM. R11 measured 1.04% (7.28 mV) on ``VDD`` and 0.96% (6.69 mV) on
 ``VSS``, with ideal supplies at the M9 straps. Your grid's drop up to those
 straps adds to the block's, so keep 3% of your budget for the block.
 
@@ -242,19 +239,13 @@ model. Your own drivers then apply when you time the chip.
 What is not signed off
 ----------------------
 
-* No run of the current flow has passed sign-off. R07 ended SIGNOFF OPEN
-  with every miss on its pending list, and R09 ended SIGNOFF FAIL, because
-  its new clock nets shared their names with their buffers.
-* Clock pin slew at TT is 70.7 ps on 5 register clock pins against 60 ps
-  (R09, on the pending list).
-* The port register window and hold at FF pass only in R09 (44.4 ps and
-  +0.57 ps). R07 missed both (128.1 ps, and -5.48 ps on ``rst_n`` into
-  ``rst_q_n``). R09's timing was measured while 228 of its clock nets had
-  no parasitics.
-* R09 has no power, IR drop, equivalence, gate-level simulation, scan shift
-  or power-by-load figure, because its netlist could not be read. Its
-  netlist view has the same name clash, so R07's views are the last set
-  that every tool can read.
+* No run has passed sign-off. R11 ended SIGNOFF FAIL on hold: -11.2 ps at
+  SS (``rst_n`` into ``rst_q_n``), -3.7 ps at TT and -5.45 ps at FF
+  (``s_eq_tuser[0]`` into the packet receiver), because the ECO's routing
+  of its hold buffers stopped and only its Vt swaps were applied. Expect
+  those paths to change in the next release.
+* Clock pin slew at TT is 79.6 ps on 4 register clock pins against 60 ps
+  (R11, on the pending list).
 * Power and IR drop through the SRAMs rest on the typical-only macro model
   and are estimates, and so is SRAM timing, which carries a 10% derate in
   its place.

@@ -68,7 +68,9 @@ Open:
 
 - **hold** at SS, TT and FF (above);
 - **clock pin slew at TT** (above, the one row of `signoff/pending`);
-- the surviving mutants 21, 103 and 108 have no directed test yet;
+- mutant 103 survives: a formal check proves it equivalent at its unit's
+  ports only under a retune rule that no proof covers yet (mutants 21 and
+  108 are proved equivalent, `tests/formal/`, design review);
 - the SRAMs' power is an estimate (typical-only model), given beside the
   standard-cell figures.
 

@@ -412,7 +412,10 @@ ECO, step 2         ``repair_timing -setup`` 10 ps setup, 10 ps hold  extraction
 =================== ======================== ======================== ==================
 
 R09 ran the clock-tree and global-route values as they stand. The ECO
-values were raised after R09, and R11 is the first run with them.
+values were raised after R09. In R11, the first run with them, the SLVT
+swaps took setup from -26.0 ps to +10.1 ps, but the routing of step 2's
+hold buffers stopped on a pin without access (DRT-1231), so hold kept its
+misses from detailed routing (``runs/r11_signoff.rst``).
 
 * Placement (``flow/detail_place.tcl``) repairs slew, capacitance and
   fanout with the tool's defaults. Its timing is an estimate that the clock

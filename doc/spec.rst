@@ -395,13 +395,13 @@ Stage               Repair                   Margin                   Parasitics
 placement           ``repair_design`` after  none                     placement estimate
                     ``buffer_ports``
 clock tree          ``repair_timing -setup`` 10 ps                    placement estimate
-clock tree          ``repair_timing -hold``, 10 ps                    placement estimate
-                    up to four rounds
+clock tree          ``repair_timing -hold``, 10 ps, and 30 ps more   placement estimate
+                    up to four rounds        on input-port paths
 global route        ``repair_design``        slew 15%, capacitance    global routes
                                              20%
 global route        ``repair_timing -setup`` 5 ps                     global routes
-global route        ``repair_timing -hold``, 10 ps                    global routes
-                    then up to three rounds
+global route        ``repair_timing -hold``, 10 ps, and 30 ps more   global routes
+                    then up to three rounds  on input-port paths
                     after routing again
 ECO, trigger        worst slack of either    under 5 ps               extraction
                     corner
@@ -416,6 +416,23 @@ values were raised after R09. In R11, the first run with them, the SLVT
 swaps took setup from -26.0 ps to +10.1 ps, but the routing of step 2's
 hold buffers stopped on a pin without access (DRT-1231), so hold kept its
 misses from detailed routing (``runs/r11_signoff.rst``).
+
+The input-port paths take 30 ps of hold margin beyond the 10 ps of every
+path in the clock-tree and global-route repairs. In R11 they were the only
+hold misses after detailed routing (``rst_n``, 11.3 ps short at SS after
+global route had left every path at +7.9 ps or more; ``s_eq_tuser``,
+4.6 ps short at FF), and in R05 sign-off's only hold miss was ``rst_n``
+too. R09 lost 25 ps of hold between global and detailed routing (+9.7 ps
+to -15.2 ps at SS) on paths that its record does not name. The budgets of
+these ports count from the mean clock arrival at the registers, so they
+move with every clock wire that detailed routing changes, as well as with
+their own routes. 30 ps covers the 25 ps loss and keeps the ECO's 5 ps
+trigger in hand. The repairs see the minimum input delay of ``s_smp_*``,
+``s_eq_*``, ``rst_n`` and ``scan_in*`` 30 ps earlier than sign-off does
+(``port_hold_margin`` in ``flow/backend.tcl``), and each stage sets it
+back before it reports. The cost is a few delay cells on each of about 100
+input bits, whose maximum input delays (330 ps and 470 ps of the 941 ps
+period) leave them far from the setup limit.
 
 * Placement (``flow/detail_place.tcl``) repairs slew, capacitance and
   fanout with the tool's defaults. Its timing is an estimate that the clock

@@ -36,6 +36,18 @@ proc read_tree_constraints {{sdc flow/gladstone_icu.sdc}} {
   read_constraints $sdc
 }
 
+# Hold margin of the input-port paths in the repairs ahead of detailed routing
+# Input ports are budgeted from the mean clock arrival (constraints/gladstone_icu_func.sdc). In R11 their paths
+# were the only hold misses after detailed routing (rst_n 11.3 ps short at SS after +7.9 ps at global route,
+# s_eq_tuser 4.6 ps short at FF), and R09 lost 25 ps of hold between global and detailed routing. The clock-tree
+# and global-route repairs therefore see these ports' minimum input delay 30 ps earlier than sign-off does, and
+# the margin is taken off again before each stage reports. The specification derives it (Repair margins).
+set port_hold_extra_ps 30.0
+proc port_hold_margin {ps} {
+  if {![info exists ::outside]} { utl::error FLW 42 "port_hold_margin: the constraints have not been read" }
+  set_input_delay {*}$::outside -min [expr {-$ps}] [get_ports {s_smp_* s_eq_* rst_n scan_in*}]
+}
+
 # Read the extracted parasitics of each corner
 # ASAP7 has one set of extraction rules, so every corner reads the same file.
 proc read_corner_parasitics {spef {corners {slow fast}}} {

@@ -108,7 +108,9 @@ if {$port_balance eq "groups"} {
 # The hold margin covers the step from estimated to extracted parasitics.
 # A hold repair can stop with endpoints left (RSZ-0064) where a further call goes on, so it is called again
 # while either corner misses.
+# Input-port paths get a further hold margin (flow/backend.tcl, port_hold_margin), taken off after the repair.
 estimate_parasitics -placement
+port_hold_margin $port_hold_extra_ps
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 10
 for {set round 2} {$round <= 4} {incr round} {
@@ -117,6 +119,7 @@ for {set round 2} {$round <= 4} {incr round} {
   if {$hold_left >= 0} break
   repair_timing -hold -hold_margin 10
 }
+port_hold_margin 0
 detailed_placement
 check_placement -verbose
 

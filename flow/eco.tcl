@@ -188,34 +188,40 @@ if {[catch {
   global_route -end_incremental
 
   # Route the touched nets
-  # A stop on a pin without access names the pin: the wires of its net are dropped as well, and routing runs again.
-  proc stopped_nets {message} {
+  # A stop on a pin without access (DRT-1231) names the pin only in the router's log line; the error that the
+  # Tcl catch returns holds just the message code (R11). The routing is therefore teed to a file, the pin is read
+  # from the line "[ERROR DRT-1231] Pin NAME does not have access point", the wires of its net are dropped as
+  # well, and routing runs again, up to three times in all.
+  proc stopped_nets {text} {
     global block
     set nets {}
-    foreach word [regexp -all -inline {\S+} $message] {
-      # Names keep their escaped brackets; pin names have none, so punctuation is cut from both ends
-      regsub {^[^A-Za-z0-9_\\]+} $word {} word
-      regsub {[^A-Za-z0-9_]+$} $word {} word
-      set cut [string last / $word]
-      if {$cut < 1} continue
-      set inst [$block findInst [string range $word 0 [expr {$cut - 1}]]]
-      if {$inst eq "NULL"} continue
-      set term [$inst findITerm [string range $word [expr {$cut + 1}] end]]
-      if {$term eq "NULL" || [$term getNet] eq "NULL"} continue
+    foreach {line pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text] {
+      set cut [string last / $pin]
+      if {$cut < 1} { utl::error FLW 43 "eco: no instance in the pin name $pin" }
+      set name [string range $pin 0 [expr {$cut - 1}]]
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $name]] }
+      if {$inst eq "NULL"} { utl::error FLW 44 "eco: no instance $name in the database" }
+      set term [$inst findITerm [string range $pin [expr {$cut + 1}] end]]
+      if {$term eq "NULL" || [$term getNet] eq "NULL"} { utl::error FLW 45 "eco: pin $pin has no net" }
       dict set nets [$term getNet] 1
     }
     return [dict keys $nets]
   }
   set drc_file $reports/7_eco.drc.rpt
+  set route_text $reports/7_eco.route_try.txt
   set routed 0
-  for {set try 1} {$try <= 5} {incr try} {
-    if {![catch {detailed_route -output_drc $drc_file -verbose 1} message]} {
+  for {set try 1} {$try <= 3} {incr try} {
+    file delete $route_text
+    if {![catch {tee -file $route_text [list detailed_route -output_drc $drc_file -verbose 1]} message]} {
       set routed 1
       break
     }
     puts "eco: routing try $try stopped: $message"
-    set stopped [stopped_nets $message]
-    if {![llength $stopped] || $try == 5} break
+    set stream [open $route_text r]
+    set stopped [stopped_nets [read $stream]]
+    close $stream
+    if {![llength $stopped] || $try == 3} break
     foreach net $stopped {
       puts "eco: dropping the wires of [$net getName] as well"
       if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }

@@ -43,7 +43,9 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_file
 
 # Repair setup and hold at both corners
+# Input-port paths get a further hold margin (flow/backend.tcl, port_hold_margin) until the routes are judged.
 estimate_parasitics -global_routing
+port_hold_margin $port_hold_extra_ps
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 10
 global_route -start_incremental
@@ -68,6 +70,8 @@ for {set round 1} {$round <= 3} {incr round} {
   set route_log [utl::teeStringEnd]
 }
 check_placement -verbose
+
+port_hold_margin 0
 
 # Check antennas
 # The ASAP7 technology LEF states no antenna rule, so this finds nothing and no diode is placed.

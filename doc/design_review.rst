@@ -109,12 +109,28 @@ Mutant    Check and recorded result               Outcome
                                                   mutation of bit 11 fails 8 of 17 tasks.
 103       ``tests/formal/notch_section_keep``     equivalent at the ports of ``icu_notch_section``
           (pass, 875 s)                           only under the rule that every swap of channel 2
-                                                  follows a write of its shadow bank. No proof
-                                                  covers that rule, so the mutant stays a survivor.
-                                                  Without the rule the check fails.
+                                                  follows a write of its shadow bank. Without the
+                                                  rule the check fails.
+103       ``tests/formal/retune_rule``            the rule itself, at both sections' ports in the
+          (fail: undecided at the 3,600 s         whole block with the trackers of the other
+          limit; its rotator bound passes,        channels, the detector and the peak choice cut
+          583 s)                                  to free inputs. The proof did not finish in an
+                                                  hour, so it counts as failed and the mutant stays
+                                                  a survivor. A control mutation (ready 4 cycles
+                                                  after the commit) fails at step 23 (447 s).
 108       ``tests/formal/notch_section_measure``  equivalent at the ports of ``icu_notch_cascade``.
           (7 of 7 tasks pass, 780 s)              A control mutation fails 1 of 7 tasks.
 ========= ======================================= ==================================================
+
+Mutant 103 cannot be killed by a bench test either. Reading the RTL, a
+swap reaches a section only when the tracker's retune timer, loaded with
+223 cycles by the commit that also starts one rotator job for every
+section, has run out, and the rotator writes each job within about 210
+cycles, so no input sequence at the block's ports gives a swap of an
+unwritten bank. ``tests/formal/retune_rule`` states this as a proof, which
+PDR does not settle within the hour because it has to reach the depth of
+the 223-cycle timer. Invariants that tie the timer to the jobs still
+unwritten, with k-induction, are the next step.
 
 The ``.txt`` beside each script holds its recorded result and is written by
 the script with ``--record``. Each proof takes 15 to 55 minutes and is not

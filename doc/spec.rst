@@ -285,6 +285,28 @@ does three things that you would not get from the tree builder alone.
 
 The resulting insertion delays by corner are in the integration notes.
 
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The tree builder balances every gated branch against the deepest one, so
+the insertion delay is set by that branch. The deepest registers are in
+the first notch section: the cascade's root gate, the section gate and a
+stage gate are nested, and each drives a buffer tree of its own, two to
+four ``BUFx12`` levels deep with two to sixteen loads a buffer, at about
+30 ps a level at SS. With the four levels of the trunk above the root gate,
+such a register sits 15 to 17 cells from the clock port, 593 ps at SS on
+placement estimates (R13, ``make clock-detail`` after the tree). The other
+registers are padded up to it: 9,220 of the 10,142 register clock pins
+carry the tree builder's delay buffers, 218 ps of them on average at SS.
+The routed figures are in the integration notes.
+
+None of this delay is needed by the logic. It costs clock power and makes
+the on-chip variation between distant registers larger. Reducing it means
+making the deepest branch shallower, with fewer buffer levels below the
+cascade's gates (each of those nets drives 2 to 20 gates or up to 243
+flops), since the padding of every other branch follows it. The flow does
+not do that yet.
+
 Scan
 ~~~~
 

@@ -29,7 +29,7 @@ def elaborate(top, sources, name, out, parameters=()):
     script = (f"read_slang --top {top} {overrides} --ignore-assertions {CELL_MODEL} {CLOCK_GATE} {files}; "
               f"hierarchy -top {top}; proc; flatten; opt_clean; expose -dff; "
               f"rename {top} {name}; write_rtlil {name}.il; write_json {name}.json")
-    if run(["yosys", "-q", "-m", "slang", "-p", script], out, out / f"{name}.log") != 0:
+    if run(["yosys", "-q", "-p", script], out, out / f"{name}.log") != 0:
         raise SystemExit(f"miter: yosys failed on {name}, see {out / (name + '.log')}")
     module = json.loads((out / f"{name}.json").read_text())["modules"][name]
     return {port: (info["direction"], len(info["bits"])) for port, info in module["ports"].items()}

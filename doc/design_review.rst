@@ -81,9 +81,9 @@ four-state run from power-on            ``make check-four-state`` pass in R07 an
 Surviving mutants
 -----------------
 
-The sign-off mutant check of R11 caught 28 of 30 mutants and 17 of 20
-control mutants, above its limits of 85% and 70%. Mutants 21, 103 and 108
-survive in it, as they did in R07 and R09. None of them changes an output
+The sign-off mutant checks of R11 and R13 caught 28 of 30 mutants and 17
+of 20 control mutants, above the limits of 85% and 70%. Mutants 21, 103
+and 108 survive in both, as they did in R07 and R09. None of them changes an output
 of the block, so no bench test can kill them, and each has a formal check
 of its own in ``tests/formal/`` that compares the design with the mutated
 design in a miter, with ``scan_en`` low.
@@ -134,5 +134,8 @@ unwritten, with k-induction, are the next step.
 
 The ``.txt`` beside each script holds its recorded result and is written by
 the script with ``--record``. Each proof takes 15 to 55 minutes and is not
-run in CI. R09 also lists mutants 10 and 110 as survivors, and R07 mutants
-10 and 92.
+run in CI. R09 also lists mutants 10 and 110 as survivors, R07 mutants
+10 and 92, and R13 mutants 10 and 92 again: 10 inverts ``~rst_q_n`` in an
+SRAM gate's enable (``rtl/icu_sram.sv``, line 26) and 92 holds
+``delay_busy`` of channel 2's tracker at 1 (``rtl/icu_peak_tracker.sv``,
+line 226). Neither has a test or a proof yet, so both stand as survivors.

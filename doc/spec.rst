@@ -417,12 +417,12 @@ Stage               Repair                   Margin                   Parasitics
 placement           ``repair_design`` after  none                     placement estimate
                     ``buffer_ports``
 clock tree          ``repair_timing -setup`` 10 ps                    placement estimate
-clock tree          ``repair_timing -hold``, 10 ps, and 30 ps more   placement estimate
+clock tree          ``repair_timing -hold``, 10 ps, and 30 ps more    placement estimate
                     up to four rounds        on input-port paths
 global route        ``repair_design``        slew 15%, capacitance    global routes
                                              20%
 global route        ``repair_timing -setup`` 5 ps                     global routes
-global route        ``repair_timing -hold``, 10 ps, and 30 ps more   global routes
+global route        ``repair_timing -hold``, 10 ps, and 30 ps more    global routes
                     then up to three rounds  on input-port paths
                     after routing again
 ECO, trigger        worst slack of either    under 5 ps               extraction
@@ -437,7 +437,11 @@ R09 ran the clock-tree and global-route values as they stand. The ECO
 values were raised after R09. In R11, the first run with them, the SLVT
 swaps took setup from -26.0 ps to +10.1 ps, but the routing of step 2's
 hold buffers stopped on a pin without access (DRT-1231), so hold kept its
-misses from detailed routing (``runs/r11_signoff.rst``).
+misses from detailed routing (``runs/r11_signoff.rst``). R13 ran the
+input-port margin below. Detailed routing left hold at +12.1 ps at SS and
+every input port passing, and the one miss was a scan shift path at FF
+(-2.2 ps), which the ECO's routing again failed to mend
+(``runs/r13_signoff.rst``).
 
 The input-port paths take 30 ps of hold margin beyond the 10 ps of every
 path in the clock-tree and global-route repairs. In R11 they were the only

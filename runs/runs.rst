@@ -43,4 +43,9 @@ R11   e874459   make signoff      +10.1 ps   0           -11.2 ps SS, 0         
 R12   c970809   clock edges to    +2.7 ps    not read    +2.3 ps SS,  0         not   not read     r12_clock_edges.rst
                 global route                             +9.1 ps FF               run
                 (side folder)
+R13   b590cbc   make signoff      +10.2 ps   0           +12.1 ps SS, 0         0     26,014       r13_signoff.rst
+                (clean checkout;                         -2.18 ps FF
+                ECO routing
+                stopped, swaps
+                only; FAIL: hold)
 ===== ========= ================= ========== =========== ============ ========= ===== ============ =========================

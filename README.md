@@ -11,104 +11,98 @@ gating, and laid out flat.
 
 ![Routed layout](runs/routed.png)
 
-Routed layout of run R11 (commit e874459), drawn from its final GDS by
+Routed layout of run R13 (commit b590cbc), drawn from its final GDS by
 `make routed-picture` (`flow/layout_picture.py`): signal layers M3 to M7
 and the power straps on M8 and M9, with the ten SRAMs outlined along the
 south edge and each unit's register region outlined in its colour. The
 placement by unit is in `runs/placement.png` (`make picture`), from the
 same run.
 
-## Status
+## Release 1.0
 
-The design is **not signed off**, and release 1.0 has not been declared.
-The latest `make signoff` from a clean clone is run R11 of commit e874459
-(`runs/r11_signoff.rst`). Its verdict is **SIGNOFF FAIL**: 25 checks pass,
-hold fails, and clock pin slew is open on the pending list.
+Release 1.0 is commit b590cbc. It is **not signed off**. Its `make
+signoff` from a clean clone is run R13 (`runs/r13_signoff.rst`), whose
+verdict is **SIGNOFF FAIL**: 25 checks pass, slack fails on one hold
+endpoint, and clock pin slew is open on the pending list. The release bars
+(`signoff run signoff/gladstone_icu.toml --release`) on the same build
+give **SIGNOFF FAIL** (26 passed; slack and clocks fail, since nothing
+may be open there). The ECO's routing in R13 did not converge, was
+stopped, and the ECO stage was run again in the same clone with
+`FLOW_ECO_REROUTE=0`, the flow's switch that applies its Vt swaps alone.
+Every stage before the ECO is the clean run's.
 
-- **Hold** fails at every corner: -11.2 ps at SS (`rst_n` to `rst_q_n`),
-  -3.7 ps at TT and -5.45 ps at FF (`s_eq_tuser[0]` into the packet
-  receiver, 6 endpoints). The ECO placed 130 cells to mend these, but its
-  routing stopped on a pin without access (DRT-1231) on a net it had not
-  touched. Its retry never worked, because the caught error holds only the
-  code and not the pin, so the stage fell back to its 34 SLVT swaps. That
-  retry and the ECO's routing, which starts from about 2,700 violations on
-  kept clock wires, are the next fix.
-- **Clock pin slew at TT**: 79.6 ps on 4 register clock pins against 60 ps
-  (R11, pending). R11 ran the first split of slow clock edges. The split by
-  distance (commit c970809, trial R12 in `runs/r12_clock_edges.rst`)
-  brought every register and SRAM clock pin to 50 ps or less at global
-  route. It has not been routed or signed off.
+The misses of release 1.0:
 
-R11 closed what R09 had left. The clock nets are named apart from their
-buffers, so structure, crossings, equivalence, gate-level simulation, RTL,
-power, IR drop and parasitics pass and the own checks ran. Scan chains
-stitched by clock-gated group cut the hold buffers from 14,932 (R09) to
-3,423, and the cell area from 12,526 to 11,701 um2. Setup is +10.1 ps at
-SS, the ECO's new 5 ps floor and 10 ps aim (derived in the specification)
-having been met for setup by swaps alone. The port registers lie within
-16.5 ps of the mean clock arrival (R09: 44.4 ps).
+- **Hold at FF**: -2.18 ps on one scan shift endpoint
+  (`u_cascade.g_section[0].u_section.m2_channel[0]` into
+  `u_map_0.wait_entry[5]/SI`), in both modes. The ECO placed cells to mend
+  it, but its routing started at 2,775 violations on wires it had not
+  touched, stopped on a pin without access (DRT-1231), and its retry, which
+  now reads the pin and drops that net, started again from 4,996. SS and TT
+  hold pass (+12.1 and +11.0 ps): the 30 ps port hold margin of b590cbc
+  closed R11's input-port misses.
+- **Clock pin slew at TT**: 110.8 ps on 11 register clock pins against
+  60 ps (pending, after three attempts; best 70.7 ps in R09). Every pin is
+  at 50 ps or less after the tree, but global and detailed routing detour
+  the clock nets of `u_map_2` and `u_map_3`, in the channels between SRAM
+  columns that their 1,628 read-capture hold buffers crowd, to three to five
+  times their bounding box.
 
-The flow after e874459 (c970809) carries the clock-edge split of R12 and
-has not been run from a clean checkout. The RTL is frozen at commit 7e005ff
-(see the specification, RTL freeze).
+Also open: the clock insertion delay (569 ps at SS, set by the cascade's
+three nested gates, not reduced), the surviving mutants 10, 92 and 103
+(no killing test; the proof for 103 is undecided, while 21 and 108 are
+proved equivalent, see the design review), and the SRAMs' power and timing, which rest on a
+typical-only model. The RTL is frozen at commit 7e005ff (see the
+specification, RTL freeze).
 
-Closed in R11:
+Closed in R13:
 
 - the bench (all runs bit-exact, 964 samples and subcarriers per thousand
-  cycles), coverage (99.9% of lines, 98.8% of branches) and mutants;
-- setup at SS, TT and FF (+10.1 ps at SS);
-- the port registers' clock window, data slew, capacitance and fanout;
+  cycles), coverage and mutants (28 of 30, 17 of 20 control);
+- setup at SS, TT and FF (+10.2 ps at SS), hold at SS and TT;
+- the port registers' clock window (20.4 ps of 47.05), data slew,
+  capacitance and fanout;
 - equivalence, gate-level simulation, LVS (metal traced to the cells'
-  pins), DRC, routing, placement, power grid, IR drop (1.04%), macros,
+  pins), DRC, routing, placement, power grid, IR drop (1.06%), macros,
   constraints and crossings;
 - own checks: floorplan, four-state reset run, gated flops, Vt mix, scan
   shift through all eight chains, power by load.
 
-Open:
-
-- **hold** at SS, TT and FF (above);
-- **clock pin slew at TT** (above, the one row of `signoff/pending`);
-- mutant 103 survives: a formal check proves it equivalent at its unit's
-  ports only under a retune rule that no proof covers yet (mutants 21 and
-  108 are proved equivalent, `tests/formal/`, design review);
-- the SRAMs' power is an estimate (typical-only model), given beside the
-  standard-cell figures.
-
 ## Targets and results
 
-Figures are from run R11, `make signoff` from a clean clone of commit
-e874459 (RTL at the freeze 7e005ff), unless the row names another run.
+Figures are from run R13, `make signoff` from a clean clone of commit
+b590cbc (RTL at the freeze 7e005ff), unless the row names another run.
 Figures through the SRAM rest on its typical-only view and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL (hold), clock slew open | R11 |
-| bench, bit-exact | pass | pass | R11 |
-| samples per thousand cycles | at least 963 | 964 | R11 |
-| subcarriers per thousand cycles | at least 963 | 964 | R11 |
-| line and branch coverage | 90% | 99.9%, 98.8% | R11 |
-| mutants caught | 26 of 30, 14 of 20 | 28 of 30 (93.3%), 17 of 20 (85%) | R11 |
-| cells | about 50,000 (ceiling 100,000) | 82,125 synthesized, 89,206 placed | R11 |
-| die, core | derived | die 276.912 x 173.070 um (47,925.2 um2, goal at most 47,926); core 270.0 x 168.75 um | R11 |
-| aspect ratio, utilization | 1.6, 53% | 1.600, 52.90% at floorplan, 56.9% placed after routing | R11 |
-| setup at SS, routed | 0 | +10.1 ps | R11 |
-| hold at SS, TT, FF, routed | 0 | -11.2, -3.7, -5.45 ps (fail) | R11 |
-| port registers from the mean clock arrival | within 47.05 ps | 16.5 ps | R11 |
-| clock pin slew at TT | at most 60 ps | 79.6 ps on 4 pins (pending) | R11 |
-| data slew, capacitance, fanout | limits | none over | R11 |
-| router violations, overflow | 0 | 0, 0 | R11 |
-| LVS, DRC | clean | clean | R11 |
-| IR drop | within the limit | 1.04% (7.3 mV) | R11 |
-| flops behind clock gates | at least 92% | 99.54% (10,095 of 10,142) | `scripts/gated_flops.py`, R11 |
-| SLVT share | at most 25% | 0.69% (612 of 89,206 cells) | `scripts/vt_share.py`, R11 |
-| standard-cell power at TT, full load | measured | 32.983 mW, with an SRAM estimate of 15.0 mW beside it | `scripts/power_by_load.py`, R11 |
-| two of five channels, share of full load | at most 55% | 41.4% (13.639 mW; SRAM estimate 8.48 mW) | `scripts/power_by_load.py`, R11 |
-| idle, share of full load | at most 14% | 10.4% (3.439 mW; SRAM estimate 5.85 mW) | `scripts/power_by_load.py`, R11 |
-| sign-off's power at TT | none | 55.7 mW, SRAMs included | R11 |
-| scan chains | 8, full scan | 8 chains of 1,267 to 1,268 flops, shift passes | `scripts/scan_shift.py`, R11 |
-| control outputs after reset | never X | none X in 602 cycles | `scripts/four_state.py`, R11 |
-| hold buffers | none | 3,423 (scan shift 590, functional 1,348, SRAM read capture 990, port 464, SRAM input 31) | `flow/clock_detail.tcl`, R11 |
-| clock insertion delay, mean | derived | 568.0 ps SS, 421.0 ps TT, 338.0 ps FF | R11 |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL (hold at FF), clock slew open | R13 |
+| bench, bit-exact | pass | pass | R13 |
+| samples per thousand cycles | at least 963 | 964 | R13 |
+| subcarriers per thousand cycles | at least 963 | 964 | R13 |
+| line and branch coverage | 90% | 99.9%, 98.8% | R13 |
+| mutants caught | 26 of 30, 14 of 20 | 28 of 30 (93.3%), 17 of 20 (85%) | R13 |
+| cells | about 50,000 (ceiling 100,000) | 82,125 synthesized, 90,160 logic cells placed | R13 |
+| die, core | derived | die 276.912 x 173.070 um (47,925.2 um2, goal at most 47,926); core 270.0 x 168.75 um | R13 |
+| aspect ratio, utilization | 1.6, 53% | 1.600, 52.90% at floorplan, 57% placed after routing | R13 |
+| setup at SS, routed | 0 | +10.2 ps | R13 |
+| hold at SS, TT, FF, routed | 0 | +12.1, +11.0, -2.18 ps (fail at FF) | R13 |
+| port registers from the mean clock arrival | within 47.05 ps | 20.4 ps (SS) | R13 |
+| clock pin slew at TT | at most 60 ps | 110.8 ps on 11 pins (pending) | R13 |
+| data slew, capacitance, fanout | limits | none over | R13 |
+| router violations, overflow | 0 | 0, 0 | R13 |
+| LVS, DRC | clean | clean | R13 |
+| IR drop | within the limit | 1.06% (7.41 mV) | R13 |
+| flops behind clock gates | at least 92% | 99.54% (10,095 of 10,142) | `scripts/gated_flops.py`, R13 |
+| SLVT share | at most 25% | 0.66% (591 of 90,160 logic cells) | `scripts/vt_share.py`, R13 |
+| standard-cell power at TT, full load | measured | 32.852 mW, with an SRAM estimate of 15.0 mW beside it | `scripts/power_by_load.py`, R13 |
+| two of five channels, share of full load | at most 55% | 41.5% (13.630 mW; SRAM estimate 8.48 mW) | `scripts/power_by_load.py`, R13 |
+| idle, share of full load | at most 14% | 10.7% (3.501 mW; SRAM estimate 5.85 mW) | `scripts/power_by_load.py`, R13 |
+| sign-off's power at TT | none | 55.6 mW, SRAMs included | R13 |
+| scan chains | 8, full scan | 8 chains of 1,267 to 1,268 flops, shift passes | `scripts/scan_shift.py`, R13 |
+| control outputs after reset | never X | none X in 602 cycles | `scripts/four_state.py`, R13 |
+| hold buffers | none | 4,347 (SRAM read capture 1,628, functional 1,350, port 765, scan shift 569, SRAM input 35) | `flow/clock_detail.tcl`, R13 |
+| clock insertion delay, mean | derived | 569.1 ps SS, 421.7 ps TT, 338.1 ps FF | R13 |
 
 ## Using the repository
 

@@ -29,7 +29,8 @@ give **SIGNOFF FAIL** (26 passed; slack and clocks fail, since nothing
 may be open there). The ECO's routing in R13 did not converge, was
 stopped, and the ECO stage was run again in the same clone with
 `FLOW_ECO_REROUTE=0`, the flow's switch that applies its Vt swaps alone.
-Every stage before the ECO is the clean run's.
+Every stage before the ECO is the clean run's. The commits after b590cbc
+change only the formal checks, the documents and the run records.
 
 The misses of release 1.0:
 
@@ -51,8 +52,8 @@ The misses of release 1.0:
 Also open: the clock insertion delay (569 ps at SS, set by the cascade's
 three nested gates, not reduced), the surviving mutants 10, 92 and 103
 (no killing test; the proof for 103 is undecided, while 21 and 108 are
-proved equivalent, see the design review), and the SRAMs' power and timing, which rest on a
-typical-only model. The RTL is frozen at commit 7e005ff (see the
+proved equivalent, see the design review), and the SRAMs' power and
+timing, which rest on a typical-only model. The RTL is frozen at commit 7e005ff (see the
 specification, RTL freeze).
 
 Closed in R13:

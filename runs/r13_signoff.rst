@@ -13,7 +13,8 @@ The ECO's routing did not converge (below). It was stopped at 03:51, and
 ``make signoff`` was run again in the same clone with
 ``FLOW_ECO_REROUTE=0``, the flow's switch that applies the ECO's Vt swaps
 alone. Only the ECO stage and what follows it ran again; every stage before
-it is the clean run's. The run ended at 04:35 with exit code 2 (sign-off failed; the own checks passed).
+it is the clean run's. The run ended at 04:35 with exit code 2 (sign-off
+failed; the own checks passed).
 
 Flow
 ----
@@ -55,8 +56,9 @@ left SS at +12.1 ps, and the one miss is a scan shift path from the
 cascade into the map (``m2_channel[0]`` to ``u_map_0.wait_entry[5]/SI``,
 -2.2 ps at FF). The retry of the ECO now reads the pin and drops its net,
 but the routing it retries does not converge: about 880 M1 and 1,300 M2
-spacing violations stand from the first pass on, on wires that the ECO did
-not touch, and each retry starts over.
+metal spacing violations stand from the first pass on, far more than the
+nets of 90 new cells can account for, and each retry starts over. Where
+those violations lie was not read in this run.
 
 Sign-off
 --------

@@ -37,8 +37,8 @@ The misses of release 1.0:
 - **Hold at FF**: -2.18 ps on one scan shift endpoint
   (`u_cascade.g_section[0].u_section.m2_channel[0]` into
   `u_map_0.wait_entry[5]/SI`), in both modes. The ECO placed cells to mend
-  it, but its routing started at 2,775 violations on wires it had not
-  touched, stopped on a pin without access (DRT-1231), and its retry, which
+  it, but its routing started at 2,775 violations, far more than its 90
+  new cells' nets can account for, stopped on a pin without access (DRT-1231), and its retry, which
   now reads the pin and drops that net, started again from 4,996. SS and TT
   hold pass (+12.1 and +11.0 ps): the 30 ps port hold margin of b590cbc
   closed R11's input-port misses.

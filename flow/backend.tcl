@@ -8,25 +8,39 @@ set port_balance [expr {[info exists ::env(FLOW_PORT_BALANCE)] ? $::env(FLOW_POR
 # Typical views, for clock slew and the hand-off
 set typical_libs [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_LVT_TT_nldm_2*.lib*]]
 set typical_slvt_libs [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_SLVT_TT_nldm_2*.lib*]]
+set typical_rvt_libs [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_RVT_TT_nldm_2*.lib*]]
 
 # Read a stage's database with each corner's views and the wire models
 # Every corner takes the SRAM's only view, so its repeated read is expected. From the clock tree on, the SLVT
 # views are read too, so that repair may swap a cell for its faster twin of the same footprint on a few paths.
+# The routed databases (6_final and final) also get the RVT cells, which only the ECO's hold swaps pick, so
+# that the stages before it read exactly what they always did.
 proc load_corners {stage {corners {slow fast}}} {
-  global build_dir platform_dir dont_use_cells macro_lib
+  global build_dir platform_dir dont_use_cells macro_lib rvt_lef
+  set routed [expr {$stage in {6_final final}}]
   define_corners {*}$corners
   suppress_message STA 1212
   suppress_message STA 1140
   foreach corner $corners {
-    foreach lib [concat [set ::${corner}_libs] [set ::${corner}_slvt_libs] [list $macro_lib]] { read_liberty -corner $corner $lib }
+    set libs [concat [set ::${corner}_libs] [set ::${corner}_slvt_libs] [list $macro_lib]]
+    if {$routed} { lappend libs {*}[set ::${corner}_rvt_libs] }
+    foreach lib $libs { read_liberty -corner $corner $lib }
   }
   read_db $build_dir/$stage.odb
+  if {$routed} { add_rvt_cells }
   source $platform_dir/setRC.tcl
   set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
   set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
   set_dont_use $dont_use_cells
+  if {$routed} { set_dont_use [get_lib_cells *_ASAP7_75t_R] }
   set_routing_layers -signal M2-M7 -clock M4-M7
   set_global_routing_layer_adjustment M2-M7 0.25
+}
+
+# Add the RVT cell library to a routed database that lacks it
+proc add_rvt_cells {} {
+  set name [file rootname [file tail $::rvt_lef]]
+  if {[[ord::get_db] findLib $name] eq "NULL"} { read_lef -library $::rvt_lef }
 }
 
 # Read the constraints against the built tree

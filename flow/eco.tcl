@@ -1,8 +1,9 @@
 # Timing ECO on the routed database
 #
 # Two steps, each only if the one before leaves a miss:
-#   1. setup: swap cells on failing paths for their SLVT twins. The twins have the same outline and pins, so
-#      every wire stays as routed and no routing is needed. The swaps are listed in 7_eco_swaps.txt.
+#   1. setup: swap cells on failing paths for their SLVT twins, and hold: swap cells of short paths for their
+#      RVT twins. The twins have the same outline and pins, so every wire stays as routed and no routing is
+#      needed. The swaps are listed in 7_eco_swaps.txt.
 #   2. hold, and setup that the swaps did not mend: sizing and buffers, legalized with every untouched cell
 #      locked, and the touched nets routed again from incremental global routes. Where that routing stops on a
 #      pin without access (DRT-1231) on a net it did not touch, that net's wires are dropped too and the routing
@@ -55,9 +56,12 @@ proc misses {} {
     if {[sta::time_sta_ui [sta::worst_slack_scene $scene max]] < $keep_ps} { lappend left "setup at $corner" }
     if {[sta::time_sta_ui [sta::worst_slack_scene $scene min]] < $keep_ps} { lappend left "hold at $corner" }
   }
+  # Count slew and capacitance only
+  # The fanout limit of 24 is the flow's own guide for buffer trees, which sign-off does not judge and step 2
+  # does not repair (R13: one buffer at 26 loads from global routing on sent the ECO to its routing).
   sta::redirect_string_begin
-  report_check_types -max_slew -max_capacitance -max_fanout -violators
-  if {[regexp {\(VIOLATED\)} [sta::redirect_string_end]]} { lappend left "slew, capacitance or fanout" }
+  report_check_types -max_slew -max_capacitance -violators
+  if {[regexp {\(VIOLATED\)} [sta::redirect_string_end]]} { lappend left "slew or capacitance" }
   return $left
 }
 
@@ -77,13 +81,16 @@ puts "eco: repairing [join $left {, }]"
 # The list is written once step 1 ends, so that what step 2 resizes never enters it.
 proc write_swaps {} {
   global build_dir before
+  set swaps {}
   set stream [open $build_dir/7_eco_swaps.txt w]
   dict for {inst master} [masters] {
     if {[dict exists $before $inst] && [dict get $before $inst] ne $master} {
       puts $stream "[$inst getName]\t$master"
+      dict set swaps $inst $master
     }
   }
   close $stream
+  return $swaps
 }
 proc swaps_only {reason} {
   global build_dir threads
@@ -112,15 +119,103 @@ if {[lsearch -glob $left "setup*"] >= 0} {
     if {[dict exists $before $inst] && [dict get $before $inst] ne $master} { incr swapped }
   }
   puts "eco: $swapped cells swapped for their SLVT twins"
+}
+
+# Step 1b: RVT swaps for hold
+# A hold miss of a few picoseconds after routing is mended by swapping cells of its data path for their RVT
+# twins, which have the same outline and pins, so no wire changes. A swap stands only where the endpoint gains
+# and the worst setup slack of either corner stays at the aim, or where it was, if lower.
+proc sequential {inst} {
+  return [regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC)} [[$inst getMaster] getName]]
+}
+proc data_path_cells {path_end} {
+  set cells {}
+  foreach pin [lrange [[$path_end path] pins] 1 end] {
+    if {[$pin is_top_level_port]} break
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[sequential $inst]} break
+    if {[lsearch -exact $cells $inst] >= 0} continue
+    set clocked 0
+    foreach term [$inst getITerms] {
+      if {[$term getNet] ne "NULL" && [[$term getNet] getSigType] eq "CLOCK"} { set clocked 1 }
+    }
+    if {$clocked} {
+      puts "eco: [$inst getName] on a hold path is on a clock net, so the search stops there"
+      break
+    }
+    lappend cells $inst
+  }
+  return $cells
+}
+proc rvt_twin {inst} {
+  set name [[$inst getMaster] getName]
+  if {![regexp {^(.*)_ASAP7_75t_(L|SL)$} $name -> base]} { return "" }
+  set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_R]
+  if {$twin eq "NULL" || [$twin getWidth] != [[$inst getMaster] getWidth]} { return "" }
+  return $twin
+}
+proc worst_setup {} {
+  return [expr {min([sta::worst_slack_scene [sta::find_scene slow] max], [sta::worst_slack_scene [sta::find_scene fast] max])}]
+}
+proc hold_swaps {} {
+  global keep_ps aim_ps
+  set count 0
+  foreach corner {fast slow} {
+    set ends {}
+    foreach path_end [find_timing_paths -path_delay min -scenes $corner -group_path_count 1000 \
+        -endpoint_path_count 1 -slack_max $keep_ps] {
+      lappend ends [$path_end pin]
+    }
+    foreach end $ends {
+      while {1} {
+        set path_end [lindex [find_timing_paths -path_delay min -scenes $corner -to $end] 0]
+        set slack [sta::time_sta_ui [$path_end slack]]
+        if {$slack >= $aim_ps} break
+        set floor [expr {min([sta::time_sta_ui [worst_setup]], $aim_ps)}]
+        set best ""
+        set best_slack $slack
+        foreach inst [data_path_cells $path_end] {
+          set twin [rvt_twin $inst]
+          if {$twin eq ""} continue
+          set master [[$inst getMaster] getName]
+          replace_cell [$inst getName] [$twin getName]
+          set gain [sta::time_sta_ui [[lindex [find_timing_paths -path_delay min -scenes $corner -to $end] 0] slack]]
+          if {$gain > $best_slack && [sta::time_sta_ui [worst_setup]] >= $floor} {
+            set best $inst
+            set best_slack $gain
+          }
+          replace_cell [$inst getName] $master
+        }
+        if {$best eq ""} {
+          puts [format "eco: hold at %s %.1f ps at %s, no RVT swap left" [get_full_name $end] $slack $corner]
+          break
+        }
+        set master [[$best getMaster] getName]
+        replace_cell [$best getName] [[rvt_twin $best] getName]
+        incr count
+        puts [format "eco: %s %s -> RVT, hold at %s %.1f -> %.1f ps at %s" [$best getName] $master \
+          [get_full_name $end] $slack $best_slack $corner]
+      }
+    }
+  }
+  return $count
+}
+if {[lsearch -glob $left "hold*"] >= 0} {
+  if {!$incremental} {
+    global_route -start_incremental
+    set incremental 1
+  }
+  puts "eco: [hold_swaps] cells swapped for their RVT twins"
+}
+
+# Check what the swaps left
+if {[llength [dict keys [write_swaps]]]} {
   report_corners 7_2_eco_swapped
   set left [misses]
-  write_swaps
   if {![llength $left]} {
     swaps_only "the swaps mended every miss, no routing needed"
   }
   puts "eco: after the swaps, left: [join $left {, }]"
-} else {
-  write_swaps
 }
 if {[info exists ::env(FLOW_ECO_REROUTE)] && !$::env(FLOW_ECO_REROUTE)} {
   swaps_only "routing repairs are off (FLOW_ECO_REROUTE=0)"

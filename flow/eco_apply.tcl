@@ -1,12 +1,13 @@
 # Apply the ECO's Vt swaps to the routed database
 #
 # Run by flow/eco.tcl. This session never starts the global router, whose incremental mode drops the wires
-# of the nets on a swapped cell. Each cell in 7_eco_swaps.txt (name, tab, new master) takes its SLVT twin,
+# of the nets on a swapped cell. Each cell in 7_eco_swaps.txt (name, tab, new master) takes its SLVT or RVT twin,
 # which has the same outline and pins, so every wire stays as routed. The final database, DEF, netlist and
 # extraction are written and timed.
 
 source flow/backend.tcl
 read_db $build_dir/6_final.odb
+add_rvt_cells
 set block [ord::get_db_block]
 set count 0
 set stream [open $build_dir/7_eco_swaps.txt]
@@ -43,7 +44,9 @@ define_corners slow fast
 suppress_message STA 1212
 suppress_message STA 1140
 foreach corner {slow fast} {
-  foreach lib [concat [set ${corner}_libs] [set ${corner}_slvt_libs] [list $macro_lib]] { read_liberty -corner $corner $lib }
+  foreach lib [concat [set ${corner}_libs] [set ${corner}_slvt_libs] [set ${corner}_rvt_libs] [list $macro_lib]] {
+    read_liberty -corner $corner $lib
+  }
 }
 source $platform_dir/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10

@@ -14,8 +14,11 @@ OPENROAD_PYTHON := openroad -no_init -threads 8 -python -exit
 FLOW_LOGS := $(FLOW_BUILD)/logs
 FLOW_REPORTS := $(FLOW_BUILD)/reports
 FLOW_COMMON := flow/platform.tcl flow/common.tcl flow/gladstone_icu.sdc constraints/gladstone_icu_func.sdc
-FLOW_LIB_SOURCES := $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_LVT_[SF][SF]_nldm_2*.lib* \
-  $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SLVT_[SF][SF]_nldm_2*.lib*)
+# The kit holds a second, later RVT FF view of the SIMPLE cells; the 2021 one, as for LVT and SLVT, is read
+FLOW_LIB_SOURCES := $(filter-out %_nldm_250407.lib.gz, \
+  $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_LVT_[SF][SF]_nldm_2*.lib* \
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SLVT_[SF][SF]_nldm_2*.lib* \
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_RVT_[SF][SF]_nldm_2*.lib*))
 
 .PHONY: synth floorplan pdn place_global place check-floorplan test-check-floorplan flow-ci clean-flow
 

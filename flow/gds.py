@@ -13,9 +13,10 @@ LEF_FILES = [
     PLATFORM / "lef" / "asap7_tech_1x_201209.lef",
     PLATFORM / "lef" / "asap7sc7p5t_28_L_1x_220121a.lef",
     PLATFORM / "lef" / "asap7sc7p5t_28_SL_1x_220121a.lef",
+    PLATFORM / "lef" / "asap7sc7p5t_28_R_1x_220121a.lef",
     PLATFORM / "lef" / "fakeram_256x128.lef",
 ]
-CELL_GDS = [PLATFORM / "gds" / "asap7sc7p5t_28_L_220121a.gds", PLATFORM / "gds" / "asap7sc7p5t_28_SL_220121a.gds"]
+CELL_GDS = [PLATFORM / "gds" / f"asap7sc7p5t_28_{flavour}_220121a.gds" for flavour in ("L", "SL", "R")]
 
 # The SRAM has no layout in the kit, so it stays an empty cell that the checks take as a black box.
 BLACK_BOXES = re.compile(r"fakeram_\w+")

@@ -15,6 +15,10 @@ set slow_libs [lsort [glob $lib_dir/asap7sc7p5t_*_LVT_SS_*.lib]]
 set fast_libs [lsort [glob $lib_dir/asap7sc7p5t_*_LVT_FF_*.lib]]
 set slow_slvt_libs [lsort [glob $lib_dir/asap7sc7p5t_*_SLVT_SS_*.lib]]
 set fast_slvt_libs [lsort [glob $lib_dir/asap7sc7p5t_*_SLVT_FF_*.lib]]
+# RVT twins, read only from the ECO on, where they slow a few short paths for hold without new wires
+set rvt_lef $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef
+set slow_rvt_libs [lsort [glob $lib_dir/asap7sc7p5t_*_RVT_SS_*.lib]]
+set fast_rvt_libs [lsort [glob $lib_dir/asap7sc7p5t_*_RVT_FF_*.lib]]
 set slow_seq_lib [lindex [lsearch -all -inline $slow_libs *SEQ*] 0]
 set macro_lib $platform_dir/lib/NLDM/fakeram_256x128.lib
 

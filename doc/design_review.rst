@@ -76,6 +76,9 @@ model checks (``tests/test_model_*``)   ``make test-model``       run by ``make 
 map unit bench on the kit's SRAM model  ``tests/unit/map/run.py`` ``make test-unit`` leaves out ``--kit``, so
                                         ``--kit``                 this case runs only when you ask for it
 four-state run from power-on            ``make check-four-state`` pass in R07 and R09 (602 cycles in R07)
+clock gate bench (``tests/gating/``),   ``make bench``            both runs pass in the sign-off checks design,
+``test=release`` and ``test=reset``                               bench, coverage and mutants, which no run
+                                                                  record lists yet
 ======================================= ========================= =============================================
 
 Surviving mutants
@@ -88,12 +91,32 @@ of the block, so no bench test can kill them, and each has a formal check
 of its own in ``tests/formal/`` that compares the design with the mutated
 design in a miter, with ``scan_en`` low.
 
+Mutants 10 and 92 survive R07 and R13. They change no output either, only
+the cycles in which a clock gate opens, and the clock gate bench
+(``tests/gating/gladstone_icu_gating_tb.sv``) catches both. It runs the
+design's bench on the ``release`` and ``reset`` cases and judges every
+edge of two gates whose cycles the specification gives: each SRAM's macro
+clock (SRAM wrapper) and each tracker's delay gate (Tracker record). The
+design's bench may not reach inside the design, and the mutant runs
+simulate a flat netlist that keeps only the instance names of cells and
+macros, so the probes are bound to the kit's clock gate cell and to the
+SRAM model. The sign-off configuration lists the bench under
+``[[extra_bench]]``. It therefore counts in the coverage and mutant checks
+but not at a release, where the design's own bench alone must meet the
+bars (28 of 30 and 17 of 20, as before). Gate-level simulation runs only
+the design's bench, so the clock gate bench is never built on a netlist.
+
 ====== ======= ================================ ==============================================
 Mutant Class   Place                            Mutation
 ====== ======= ================================ ==============================================
+10     all     ``rtl/icu_sram.sv``, line 26     ``~rst_q_n`` inverted in
+                                                ``read_en | write_en | ~rst_q_n``
+                                                (``u_map_1.g_macro[0].u_sram.u_macro_gate``)
 21     all     ``rtl/icu_rotator.sv``, line 55  bit 8 of ``a ^ b`` stuck at 0 in
                                                 ``propagate_bits[i] & generate_bits[i-span]``
                                                 (``u_rotator.square_next``)
+92     control ``rtl/icu_peak_tracker.sv``,     ``delay_busy`` stuck at 1
+               line 226                         (``g_tracker[2].u_tracker``)
 103    control ``rtl/icu_notch_section.sv``,    bit 0 of a constant inverted in
                line 525                         ``!rst_q_n || clear_hit[c] || !bank_write``
                                                 (``keep_q`` of a channel's bank)
@@ -104,9 +127,17 @@ Mutant Class   Place                            Mutation
 ========= ======================================= ==================================================
 Mutant    Check and recorded result               Outcome
 ========= ======================================= ==================================================
+10        ``gladstone_icu_gating_tb`` (fail in    caught. The macro clock of ``u_map_1.g_macro[0]``
+          both runs: macro clock rose with        rises with ``ce_in`` low in its first idle cycle
+          ``ce_in`` low outside reset, cycle      after reset. Every run of the design's bench
+          265 of ``release``, 261 of ``reset``)   passes on this mutant.
 21        ``tests/formal/rotator_square_next``    equivalent at the ports of ``icu_rotator`` for
           (17 of 17 tasks pass, 3,240 s)          every input sequence after reset. A control
                                                   mutation of bit 11 fails 8 of 17 tasks.
+92        ``gladstone_icu_gating_tb`` (fail in    caught. Tracker 2's delay gate clocks in cycle 5,
+          both runs: delay gate clocked with no   after reset, with no release pulse in its delay
+          release pulse, cycle 5)                 line. Every run of the design's bench passes on
+                                                  this mutant.
 103       ``tests/formal/notch_section_keep``     equivalent at the ports of ``icu_notch_section``
           (pass, 875 s)                           only under the rule that every swap of channel 2
                                                   follows a write of its shadow bank. Without the
@@ -134,8 +165,9 @@ unwritten, with k-induction, are the next step.
 
 The ``.txt`` beside each script holds its recorded result and is written by
 the script with ``--record``. Each proof takes 15 to 55 minutes and is not
-run in CI. R09 also lists mutants 10 and 110 as survivors, R07 mutants
-10 and 92, and R13 mutants 10 and 92 again: 10 inverts ``~rst_q_n`` in an
-SRAM gate's enable (``rtl/icu_sram.sv``, line 26) and 92 holds
-``delay_busy`` of channel 2's tracker at 1 (``rtl/icu_peak_tracker.sv``,
-line 226). Neither has a test or a proof yet, so both stand as survivors.
+run in CI. R09 also lists mutants 10 and 110 as survivors.
+
+The clock gate bench bounds each gate from above only. A control mutation
+that inverts ``~rst_q_n`` in the enable of the SRAM wrapper's capture gate
+passes it, as it passes the design's bench, because the capture clock is
+not judged.

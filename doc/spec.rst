@@ -107,10 +107,10 @@ SRAM wrapper
 
 ``icu_sram`` has inputs ``clk``, ``scan_en``, ``read_en``, ``write_en``,
 ``address[7:0]``, ``write_data[127:0]`` and output ``read_data[127:0]``.
-It holds its own root clock gate, opened in the cycles in which the macro
-is accessed and while reset is asserted, drives ``ce_in`` and ``we_in``
-low while ``scan_en`` is high, and captures ``rd_out`` only in the cycle
-after a read.
+It holds its own root clock gate, opened only in the cycles in which the
+macro is accessed and while ``rst_q_n`` is low, drives ``ce_in`` and
+``we_in`` low while ``scan_en`` is high, and captures ``rd_out`` only in
+the cycle after a read.
 
 Cascade and its neighbours
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -181,6 +181,12 @@ current-sweep update. It delays the cascade's release and swap-exit pulses
 by six cycles, so that a close presented in cycle *e* takes in exactly the
 releases of symbol starts presented in *e - L_SMP* or earlier. It raises
 ``retune_ready`` at the end of cycle *e + T_RETUNE*.
+
+The last five of the six delay stages sit behind a clock gate of their
+own. It is open while ``rst_q_n`` is low and, for an accepted symbol-start
+sample of the channel presented in cycle *s*, in cycles *s + L_SMP + 1* to
+*s + L_SMP + 6*, while the sample's pulse is in the delay line. In every
+other cycle it is closed.
 
 A delayed pulse that falls in the same cycle as the close record counts
 for that close. From the cycle in which ``chan_reset_valid`` is high for a
@@ -429,6 +435,9 @@ ECO, trigger        worst slack of either    under 5 ps               extraction
                     corner
 ECO, step 1         ``repair_timing -setup`` 10 ps                    extraction
                     by SLVT swaps only
+ECO, step 1         RVT swaps on the data    10 ps hold, setup kept   extraction
+                    paths of hold endpoints  at 10 ps or where it was
+                    under 5 ps
 ECO, step 2         ``repair_timing -setup`` 10 ps setup, 10 ps hold  extraction
                     and ``-hold``
 =================== ======================== ======================== ==================
@@ -442,6 +451,21 @@ input-port margin below. Detailed routing left hold at +12.1 ps at SS and
 every input port passing, and the one miss was a scan shift path at FF
 (-2.2 ps), which the ECO's routing again failed to mend
 (``runs/r13_signoff.rst``).
+
+Hold misses of a few picoseconds after routing are therefore mended
+without routing. For each endpoint with less than 5 ps of hold, the ECO
+swaps one cell of its data path at a time for its RVT twin, which has the
+same outline and pins and is slower, so every wire stays as routed. It
+keeps the swap that gains the endpoint most, if the worst setup slack of
+either corner stays at 10 ps or where it was, and goes on until the
+endpoint has 10 ps. Clock-tree cells and registers are never swapped.
+On R13's routed database, swaps of eight hold buffers and one inverter took
+the worst hold at FF from -2.2 ps to +5.6 ps while setup at SS stayed at
++10.2 ps, so step 2 was not needed (the ECO stage run on R13's
+``6_final`` database at commit 36667b1). Step 2, with its routing, runs only
+where the swaps leave a miss. A fanout over the flow's guide of 24 no
+longer starts step 2, because the sign-off constraints set no fanout
+limit and step 2 does not repair fanout (R13 had one buffer at 26 loads).
 
 The input-port paths take 30 ps of hold margin beyond the 10 ps of every
 path in the clock-tree and global-route repairs. In R11 they were the only

@@ -35,5 +35,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after synthesis and stitched by placement; scan_out is tied low in the RTL"
 
+# Clock gate activity, probed inside the design and so apart from the design's bench
+[[extra_bench]]
+top = "gladstone_icu_gating_tb"
+files = ["tb/gladstone_icu_tb.sv", "tests/gating/gladstone_icu_gating_tb.sv"]
+plusargs = ["+test=release", "+test=reset"]
+
 [power]
 workload = "test=workload"

@@ -143,28 +143,38 @@ Mutant    Check and recorded result               Outcome
                                                   follows a write of its shadow bank. Without the
                                                   rule the check fails.
 103       ``tests/formal/retune_rule``            the rule itself, at both sections' ports in the
-          (fail: undecided at the 3,600 s         whole block with the trackers of the other
-          limit; its rotator bound passes,        channels, the detector and the peak choice cut
-          583 s)                                  to free inputs. The proof did not finish in an
-                                                  hour, so it counts as failed and the mutant stays
-                                                  a survivor. A control mutation (ready 4 cycles
-                                                  after the commit) fails at step 23 (447 s).
+          (pass: rule and lemmas by k-induction   whole block with the trackers of the other
+          at depth 30 in 10 s, rotator bound      channels, the detector and the peak choice cut
+          633 s, 641 s in all)                    to free inputs, with ``rst_n`` held low for two
+                                                  cycles or more. With ``notch_section_keep`` this
+                                                  makes the mutant equivalent at the block's
+                                                  ports. A control mutation (ready 4 cycles after
+                                                  the commit) fails the rule at both sections
+                                                  (steps 23 and 27) and eight lemmas from step 15
+                                                  (633 s).
 108       ``tests/formal/notch_section_measure``  equivalent at the ports of ``icu_notch_cascade``.
           (7 of 7 tasks pass, 780 s)              A control mutation fails 1 of 7 tasks.
 ========= ======================================= ==================================================
 
-Mutant 103 cannot be killed by a bench test either. Reading the RTL, a
-swap reaches a section only when the tracker's retune timer, loaded with
-223 cycles by the commit that also starts one rotator job for every
-section, has run out, and the rotator writes each job within about 210
-cycles, so no input sequence at the block's ports gives a swap of an
-unwritten bank. ``tests/formal/retune_rule`` states this as a proof, which
-PDR does not settle within the hour because it has to reach the depth of
-the 223-cycle timer. Invariants that tie the timer to the jobs still
-unwritten, with k-induction, are the next step.
+Mutant 103 cannot be killed by a bench test either. A swap reaches a
+section only when the tracker's retune timer, loaded with 223 cycles by
+the commit that also starts one rotator job for every section, has run
+out. A job holds the rotator for at most 20 cycles from its grant, and the
+round robin can put one job of each of the other four channels ahead of
+each of the channel's two jobs, so the channel's last write needs at most
+221 of the timer's 223 cycles. ``tests/formal/retune_rule`` proves the
+rule with lemmas that bound the timer from below by the cycles the
+channel's remaining jobs can still take, keep a bank unwritten only while
+its write is due or no retune runs, and follow a swap and a channel reset
+through the sections and the tracker's exit-pulse delay. The induction
+closes at 8 steps (four cycles), and the script runs it at 30. The reset
+rule of the interface (``rst_n`` low for at least two cycles) is needed.
+Without it the induction does not close, and its counterexample has a
+one-cycle reset in which the exit pulse of a swap in the last section
+outlives the tracker's reset.
 
 The ``.txt`` beside each script holds its recorded result and is written by
-the script with ``--record``. Each proof takes 15 to 55 minutes and is not
+the script with ``--record``. Each proof takes 11 to 55 minutes and is not
 run in CI. R09 also lists mutants 10 and 110 as survivors.
 
 The clock gate bench bounds each gate from above only. A control mutation

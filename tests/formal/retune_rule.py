@@ -41,10 +41,28 @@ CUTS = (["trk_valid", "trk_channel", "trk_close", "trk_update", "trk_update_old"
 
 PORTS = ["in_valid", "in_accept", "in_start", "in_swap", "in_channel", "in_reset_valid", "in_reset_channel",
          "wr_valid", "wr_channel"]
-WATCHED = ([f"u_cascade.g_section[{s}].u_section.{port}" for s in range(SECTIONS) for port in PORTS]
-           + ["u_cascade.root_clk", "tracker_clk", "rst_q_n", "u_rotator.state"])
+PIPELINE = ["s1_valid", "s1_swap", "s1_channel", "s1_reset_valid", "s1_reset_channel", "s2_valid", "s2_swap",
+            "s2_channel", "s2_reset_valid", "s2_reset_channel"]
+OWN = f"g_tracker[{CHANNEL}].u_tracker."
+RETUNE = ["timer", "jobs_active", "job_pointer", "retune_ready", "retune_pending", "ignore_count", "pulse_valid",
+          "pulse_swap", "stage_valid", "stage_swap", "phase_1", "phase_2", "phase_3", "close_pending"]
+ROTATION = ["state", "starting", "step", "channel", "section", "bank_wr_valid_q", "write_channel", "bank_wr_section"]
+WRITE = ["write_valid", "write_channel", "write_section", "release_valid", "release_channel", "swap_exit"]
+WATCHED = ([f"u_cascade.g_section[{s}].u_section.{port}" for s in range(SECTIONS) for port in PORTS + PIPELINE]
+           + ["u_cascade.root_clk", "tracker_clk", "rst_q_n", "tracker_enable", "grant_pointer"]
+           + [OWN + name for name in RETUNE] + [f"u_rotator.{name}" for name in ROTATION]
+           + [f"u_cascade.{name}" for name in WRITE])
 MAGNITUDE = 5
-TIMEOUT = 3600
+TIMEOUT = 2700
+
+# Retune timing of the design (interface, parameters) and of the rotator. A rotated job holds the rotator for
+# JOB_CYCLES cycles from its grant (grant, start, 12 iterations, round, two squares, three magnitude steps), and
+# its write reaches the sections two cycles after the last of them.
+T_RETUNE = 100 * SECTIONS + 32
+TIMER_START = T_RETUNE - 9
+IGNORE_CYCLES = 2 * SECTIONS + 2 + 5
+JOB_CYCLES = 20
+ROUND_CYCLES = JOB_CYCLES * CHANNELS
 
 # The reset edge, the accept edge and 18 edges to the third cycle in MAGNITUDE, at two steps a cycle
 ROTATOR_DEPTH = 2 * (1 + 1 + 18)
@@ -102,11 +120,16 @@ def write_harness(ports, out):
               "    if (clk) held_inputs <= next_inputs;",
               "  end", ""]
 
-    # Reset for the first three edges, then check
+    # Reset for the first three edges. Later resets hold rst_n low for two cycles or more, as the interface
+    # asks; after a one-cycle reset the exit pulse of a swap in the last section outlives the tracker's reset.
     rst_n = miter.local("cut", "rst_n")
-    lines += ["  reg [1:0] edges = 2'd0;", "",
+    lines += ["  reg [1:0] edges = 2'd0;",
+              "  reg rst_last = 1'b0;",
+              "  reg rst_before = 1'b0;", "",
               "  always @(posedge clk) begin",
               "    if (edges != 2'd3) edges <= edges + 2'd1;",
+              f"    rst_last <= {rst_n};",
+              "    rst_before <= rst_last;",
               "  end", ""]
 
     # Count the rotator's cycles in MAGNITUDE
@@ -133,17 +156,147 @@ def write_harness(ports, out):
                   f"      unwritten_{s} <= 1'b0;",
                   "    end",
                   "  end", ""]
-        checks.append(f"    if (edges == 2'd3) assert (!({port('in_valid')} && {port('in_swap')}"
+        checks.append(f"    if (edges == 2'd3) rule_{s}: assert (!({port('in_valid')} && {port('in_swap')}"
                       f" && {port('in_channel')} == 3'd{CHANNEL} && unwritten_{s}));")
 
+    wires, lemmas = invariants()
+    lines += wires
     lines += ["  always @* begin",
               f"    assume (!{miter.local('cut', 'scan_en')});",
               f"    if (edges != 2'd3) assume (!{rst_n});",
+              f"    if (rst_before && !rst_last) assume (!{rst_n});",
               f"    if ({state} == 3'd{MAGNITUDE} && magnitude_cycles >= 3'd2)"
               f" assume (!{miter.local('cut', 'u_rotator.too_large')});"]
     lines += checks
-    lines += ["  end", "", "endmodule"]
+    lines += ["    if (edges == 2'd3) begin"] + [f"      {name}: assert ({claim});" for name, claim in lemmas]
+    lines += ["    end", "  end", "", "endmodule"]
     (out / "harness.sv").write_text("\n".join(lines) + "\n")
+
+
+def seen(name):
+    return miter.local("seen", name)
+
+
+def section(s, name):
+    return seen(f"u_cascade.g_section[{s}].u_section.{name}")
+
+
+def invariants():
+    """Wires for the channel's retune state, and the lemmas on them as (name, claim) pairs."""
+    own = {name: seen(OWN + name) for name in RETUNE}
+    rotator = {name: seen(f"u_rotator.{name}") for name in ROTATION}
+    cascade = {name: seen(f"u_cascade.{name}") for name in WRITE}
+    channel = f"3'd{CHANNEL}"
+    lines = ["  // Retune state of the channel",
+             f"  wire [11:0] timer = {{2'd0, {own['timer']}}};",
+             f"  wire [11:0] job_pointer = {{9'd0, {own['job_pointer']}}};",
+             f"  wire [11:0] ignore = {{7'd0, {own['ignore_count']}}};",
+             f"  wire [11:0] grant = {{9'd0, {seen('grant_pointer')}}};",
+             f"  wire jobs = {own['jobs_active']};",
+             f"  wire ready = {own['retune_ready']};",
+             f"  wire pending = {own['retune_pending']};",
+             f"  wire closing = {own['phase_1']} || {own['phase_2']} || {own['phase_3']};", "",
+             "  // Rotator cycles left to the next grant",
+             "  reg [11:0] rotator_left;", "",
+             "  always @* begin",
+             f"    case ({rotator['state']})",
+             f"      3'd1: rotator_left = 12'd22 - {{8'd0, {rotator['step']}}};",
+             "      3'd2: rotator_left = 12'd6;",
+             "      3'd3: rotator_left = 12'd5;",
+             "      3'd4: rotator_left = 12'd4;",
+             "      3'd5: rotator_left = 12'd3 - {9'd0, magnitude_cycles};",
+             f"      default: rotator_left = {rotator['starting']} ? 12'd19 : 12'd0;",
+             "    endcase",
+             "  end", "",
+             "  // Grants that the round robin can give to other channels ahead of this one",
+             "  reg [11:0] ahead;", "",
+             "  always @* begin",
+             "    case (grant)"]
+    lines += [f"      12'd{g}: ahead = 12'd{(CHANNEL - g) % CHANNELS};" for g in range(CHANNELS)]
+    lines += [f"      default: ahead = 12'd{CHANNELS - 1};",
+              "    endcase",
+              "  end", ""]
+
+    # A job still to be granted waits for the rotator, for one job of every channel ahead of it and for one
+    # round of all channels per earlier job of its own; the last one then needs JOB_CYCLES + 2 cycles
+    lines += ["  // Jobs of the channel not yet granted, in the rotator, in its write register and in the cascade's",
+              f"  wire rotating = ({rotator['starting']} || {rotator['state']} != 3'd0)"
+              f" && {rotator['channel']} == {channel};",
+              f"  wire writing = {rotator['bank_wr_valid_q']} && {rotator['write_channel']} == {channel};",
+              f"  wire delivering = {cascade['write_valid']} && {cascade['write_channel']} == {channel};",
+              f"  wire [11:0] need = rotator_left + 12'd{JOB_CYCLES} * ahead"
+              f" + 12'd{ROUND_CYCLES} * (12'd{SECTIONS - 1} - job_pointer) + 12'd{JOB_CYCLES + 2};"]
+    for s in range(SECTIONS):
+        lines.append(f"  wire due_{s} = (jobs && job_pointer <= 12'd{s})"
+                     f" || (rotating && {rotator['section']} == 3'd{s})"
+                     f" || (writing && {rotator['bank_wr_section']} == 3'd{s})"
+                     f" || (delivering && {cascade['write_section']} == 3'd{s});")
+    lines.append("")
+
+    # Swap of the channel from the first section's register to the last delay stage of the exit pulse
+    tokens = []
+    for s in range(SECTIONS):
+        for stage in ("s1", "s2"):
+            tokens.append(f"{section(s, stage + '_valid')} && {section(s, stage + '_swap')}"
+                          f" && {section(s, stage + '_channel')} == {channel}")
+    tokens.append(f"{cascade['release_valid']} && {cascade['swap_exit']} && {cascade['release_channel']} == {channel}")
+    tokens.append(f"{own['pulse_valid']} && {own['pulse_swap']}")
+    tokens += [f"{own['stage_valid']}[{j}] && {own['stage_swap']}[{j}]" for j in range(5)]
+    last = len(tokens)
+    lines.append("  // Swaps of the channel in flight, and whether the ignore window drops them")
+    for j, token in enumerate(tokens, 1):
+        lines += [f"  wire swap_{j} = {token};", f"  wire dropped_{j} = ignore > 12'd{last - j};"]
+    lines.append("")
+
+    # Channel reset at the first section's input, then in each register up to the last section's input
+    resets = [f"{section(0, 'in_reset_valid')} && {section(0, 'in_reset_channel')} == {channel}"]
+    for s in range(SECTIONS - 1):
+        for stage in ("s1", "s2"):
+            resets.append(f"{section(s, stage + '_reset_valid')}"
+                          f" && {section(s, stage + '_reset_channel')} == {channel}")
+    lines.append("  // Resets of the channel in flight to the sections")
+    lines += [f"  wire clear_{k} = {reset};" for k, reset in enumerate(resets)]
+    lines.append("")
+
+    running = (f"timer != 12'd0 || jobs || rotating || writing || ignore != 12'd0 || {own['pulse_valid']}"
+               f" || {own['stage_valid']} != 5'd0")
+    unwritten = " && ".join(f"!unwritten_{s}" for s in range(SECTIONS))
+    live_swaps = "".join(f" && !(swap_{j} && !dropped_{j})" for j in range(1, last + 1))
+    # The timer outlasts the channel's jobs not yet written, a bank stays unwritten only while its write is due
+    # or no retune runs, and a swap in flight is the only one and is either the retune's own or dropped
+    lemmas = [
+        ("rotator_state", f"{rotator['state']} <= 3'd{MAGNITUDE}"
+                          f" && (!{rotator['starting']} || {rotator['state']} == 3'd0)"
+                          f" && ({rotator['state']} != 3'd1 || {rotator['step']} >= 4'd4)"
+                          f" && ({rotator['state']} != 3'd{MAGNITUDE} || magnitude_cycles <= 3'd2)"),
+        ("grant_range", f"grant < 12'd{CHANNELS}"),
+        ("ignore_range", f"ignore <= 12'd{IGNORE_CYCLES}"),
+        ("clock_on", f"!({running}) || {seen('tracker_enable')}"),
+        ("jobs_in_time", f"!jobs || (job_pointer < 12'd{SECTIONS} && timer >= need)"),
+        ("rotation_in_time", "!rotating || timer >= rotator_left + 12'd2"),
+        ("write_in_time", "!writing || timer >= 12'd2"),
+        ("delivery_in_time", "!delivering || timer >= 12'd1"),
+        ("pending_while_timed", "timer == 12'd0 || pending"),
+        ("ready_clean", f"!ready || (timer == 12'd0 && pending && {unwritten})"),
+        ("close_blocked", f"!closing || {own['close_pending']} || (!ready"
+                          f" && (timer == 12'd0 || timer >= 12'd{TIMER_START - 2}){live_swaps})"),
+        ("one_swap", " + ".join(f"{{3'd0, swap_{j}}}" for j in range(1, last + 1)) + " <= 4'd1"),
+    ]
+    for s in range(SECTIONS):
+        lemmas.append((f"unwritten_{s}_due", f"!unwritten_{s} || due_{s} || (timer == 12'd0 && !ready)"))
+    for j in range(1, last + 1):
+        lemmas.append((f"swap_{j}_alone", f"!swap_{j} || (!ready && ((timer == 12'd0 && pending) || (dropped_{j}"
+                                          f" && (timer == 12'd0 || timer >= 12'd{TIMER_START - IGNORE_CYCLES}"
+                                          " + ignore))))"))
+        ahead_of = [s for s in range(SECTIONS) if j <= 2 * s]
+        if ahead_of:
+            lemmas.append((f"swap_{j}_written", "!swap_" + str(j) + " || ("
+                           + " && ".join(f"!unwritten_{s}" for s in ahead_of) + ")"))
+    for k in range(len(resets)):
+        lemmas.append((f"clear_{k}_quiet", f"!clear_{k} || (!ready && timer == 12'd0 && !jobs && !rotating"
+                                           " && !writing && !delivering"
+                                           + "".join(f" && !swap_{j}" for j in range(1, k)) + ")"))
+    return lines, lemmas
 
 
 def write_rotator(out):
@@ -244,9 +397,9 @@ def main():
     parser.add_argument("--out", type=Path, default=miter.ROOT / "build" / "formal" / "retune_rule")
     parser.add_argument("--mutation", choices=sorted(MUTATIONS), default="design")
     parser.add_argument("--mode", choices=["prove", "bmc"], default="prove")
-    parser.add_argument("--engine", default="abc scorr; dc2; pdr",
-                        help="proof engine; merging equivalent registers first makes PDR several times faster here")
-    parser.add_argument("--depth", type=int, default=60)
+    parser.add_argument("--engine", default="smtbmc --keep-going yices",
+                        help="proof engine; --keep-going lists every failed check of a control")
+    parser.add_argument("--depth", type=int, default=30, help="steps of the induction and base case, two a cycle")
     parser.add_argument("--record", action="store_true", help="write the summary to tests/formal")
     args = parser.parse_args()
     out = args.out / args.mutation
@@ -281,7 +434,8 @@ def main():
     passed = [rotator_code == 0 and rotator_status == "PASS", code == 0 and status == "PASS"]
     verdict = "PASS" if all(passed) else "FAIL"
     result = (f"retune_rule: {args.mutation}, rotator bound {'PASS' if passed[0] else 'FAIL'}, "
-              f"rule ({args.mode}) {'PASS' if passed[1] else 'FAIL'}: {verdict} in {time.time() - begin:.0f} s")
+              f"rule with lemmas ({args.mode}, depth {args.depth}) {'PASS' if passed[1] else 'FAIL'}: "
+              f"{verdict} in {time.time() - begin:.0f} s")
     print(result, flush=True)
     if args.record:
         RECORD.write_text("Written by tests/formal/retune_rule.py --record; rerun it instead of editing.\n\n"

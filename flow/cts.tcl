@@ -41,8 +41,10 @@ dict for {gate pin} $sram_gates {
   replace_cell [$gate getName] ICGx4_ASAP7_75t_L
 }
 
-# Sharpen slow clock edges ahead of the SRAM lead, so that the lead counts the new buffers
+# Keep clock leaves on their side of the SRAMs, then sharpen slow clock edges ahead of the SRAM lead, so
+# that the lead counts the new buffers
 source flow/port_clock.tcl
+keep_leaves_by_macros cts
 if {$port_balance ne "off"} {
   sharpen_clock_edges cts
 }
@@ -103,6 +105,9 @@ if {$port_balance eq "groups"} {
 } elseif {$port_balance ne "off"} {
   utl::error FLW 32 "FLOW_PORT_BALANCE is $port_balance, not groups, registers or off"
 }
+
+# Keep the leaves that the balance added on their side of the SRAMs
+keep_leaves_by_macros balance
 
 # Repair setup and hold at both corners
 # The hold margin covers the step from estimated to extracted parasitics.

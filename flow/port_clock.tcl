@@ -561,3 +561,106 @@ proc balance_port_groups {rounds aim stage} {
       $raised_total $delays $leaves]
   }
 }
+
+# Keep clock leaves on their side of the SRAMs
+# The SRAMs stand along the bottom edge as walls 84 um tall, in facing pairs 10 um apart, and block M1 to M4.
+# The tree builder sets a buffer between its sinks and its parent, and a buffer that lands on an SRAM goes to
+# the macro's nearer edge, which can be the far side from its sinks. The router then takes the leaf over or
+# around the macro (R13: u_map_2's capture and data clocks routed to three to five times their span, 120.5 ps
+# at TT after global route). A buffer whose sinks all lie across an SRAM is moved to their centre with its
+# dummy loads, where a buffer drives it. Where only some lie across, they get a buffer of the driver's kind at
+# their centre, behind the driver. A trial that hung such buffers on the driver's input net, and moved buffers
+# that a clock gate drives, left every register and gate clock pin at 52.3 ps or less at TT after global
+# route, but drew the long wires onto gate outputs (341 ps of slew at SS on u_map_4's root gate). Clock gates
+# stay where they are.
+proc macro_boxes {} {
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend boxes [$inst getBBox] }
+  }
+  return $boxes
+}
+proc across_macro {boxes from to} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign $from x1 y1
+  lassign $to x2 y2
+  set low [expr {min($x1, $x2) * $dbu}]
+  set high [expr {max($x1, $x2) * $dbu}]
+  foreach box $boxes {
+    if {[$box xMin] < $low || [$box xMax] > $high} continue
+    if {$y1 * $dbu < [$box yMin] || $y1 * $dbu > [$box yMax]} continue
+    if {$y2 * $dbu < [$box yMin] || $y2 * $dbu > [$box yMax]} continue
+    return 1
+  }
+  return 0
+}
+set ::macro_leaves 0
+proc keep_leaves_by_macros {stage} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set boxes [macro_boxes]
+  set moved 0
+  set split 0
+  set gated 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set driver_inst [$driver getInst]
+    set from [term_location $driver]
+
+    # Sort the sinks by side
+    set near {}
+    set far {}
+    set dummies {}
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal] || [$term getInst] eq $driver_inst} continue
+      if {[string match clkload* [[$term getInst] getName]]} {
+        lappend dummies [$term getInst]
+        continue
+      }
+      if {[across_macro $boxes $from [term_location $term]]} { lappend far $term } else { lappend near $term }
+    }
+    if {![llength $far]} continue
+    set master [$driver_inst getMaster]
+    if {![regexp {^(BUF|HB)} [$master getName]]} {
+      incr gated
+      puts "clock leaves at $stage: [$net getName] from [$driver_inst getName] reaches [llength $far] sinks across an SRAM"
+      continue
+    }
+    set x [expr {[tcl::mathop::+ {*}[lmap term $far { lindex [term_location $term] 0 }]] / [llength $far]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap term $far { lindex [term_location $term] 1 }]] / [llength $far]}]
+
+    # Move a driver whose sinks all lie across, if a buffer drives it
+    set upper_driver [[[$driver_inst findITerm A] getNet] getFirstOutput]
+    set buffered [expr {$upper_driver ne "NULL" && [regexp {^(BUF|HB)} [[[$upper_driver getInst] getMaster] getName]]}]
+    if {![llength $near] && $buffered} {
+      foreach inst [concat [list $driver_inst] $dummies] {
+        $inst setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
+        $inst setPlacementStatus PLACED
+      }
+      incr moved
+      continue
+    }
+
+    # Give the far sinks a buffer of their own, behind the driver
+    set upper $net
+    incr ::macro_leaves
+    while {[$block findInst "clock_side_$::macro_leaves"] ne "NULL" || \
+      [$block findNet "clock_side_net_$::macro_leaves"] ne "NULL"} { incr ::macro_leaves }
+    set buffer [odb::dbInst_create $block $master "clock_side_$::macro_leaves"]
+    $buffer setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    set out [odb::dbNet_create $block "clock_side_net_$::macro_leaves"]
+    $out setSigType CLOCK
+    [$buffer findITerm A] connect $upper
+    [$buffer findITerm Y] connect $out
+    foreach term $far {
+      $term disconnect
+      $term connect $out
+    }
+    incr split
+  }
+  detailed_placement
+  puts "clock leaves at $stage: $moved drivers moved to their sinks across an SRAM, $split buffers added for part of a leaf, $gated gate outputs left across"
+}

@@ -5,6 +5,10 @@ source flow/common.tcl
 # How the clock-tree and global-route stages balance the port registers (see flow/cts.tcl)
 set port_balance [expr {[info exists ::env(FLOW_PORT_BALANCE)] ? $::env(FLOW_PORT_BALANCE) : "groups"}]
 
+# Whether the clock-tree stage moves leaf buffers to their sinks across an SRAM (move, a trial) or not (off)
+set clock_leaves [expr {[info exists ::env(FLOW_CLOCK_LEAVES)] ? $::env(FLOW_CLOCK_LEAVES) : "off"}]
+if {$clock_leaves ni {off move}} { utl::error FLW 47 "FLOW_CLOCK_LEAVES is $clock_leaves, not off or move" }
+
 # Typical views, for clock slew and the hand-off
 set typical_libs [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_LVT_TT_nldm_2*.lib*]]
 set typical_slvt_libs [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_SLVT_TT_nldm_2*.lib*]]

@@ -41,10 +41,12 @@ dict for {gate pin} $sram_gates {
   replace_cell [$gate getName] ICGx4_ASAP7_75t_L
 }
 
-# Keep clock leaves on their side of the SRAMs, then sharpen slow clock edges ahead of the SRAM lead, so
-# that the lead counts the new buffers
+# Sharpen slow clock edges ahead of the SRAM lead, so that the lead counts the new buffers
+# FLOW_CLOCK_LEAVES=move first moves leaf buffers to their sinks across an SRAM (flow/port_clock.tcl), a trial.
 source flow/port_clock.tcl
-keep_leaves_by_macros cts
+if {$clock_leaves eq "move"} {
+  keep_leaves_by_macros cts
+}
 if {$port_balance ne "off"} {
   sharpen_clock_edges cts
 }
@@ -106,8 +108,9 @@ if {$port_balance eq "groups"} {
   utl::error FLW 32 "FLOW_PORT_BALANCE is $port_balance, not groups, registers or off"
 }
 
-# Keep the leaves that the balance added on their side of the SRAMs
-keep_leaves_by_macros balance
+if {$clock_leaves eq "move"} {
+  keep_leaves_by_macros balance
+}
 
 # Repair setup and hold at both corners
 # The hold margin covers the step from estimated to extracted parasitics.

@@ -54,23 +54,18 @@ utl::teeStringBegin
 global_route -end_incremental -congestion_report_file $congestion_file -verbose
 set route_log [utl::teeStringEnd]
 
-# Repair hold, and setup, again on the new routes
+# Repair hold again on the new routes
 # The hold buffers are placed and routed only after the repair, and their legalized places and routes can take
-# back 30 ps at SS from the SRAM read captures, so hold is repaired again until both corners hold. Their routes
-# can take setup too (a trial with the clock leaves kept by the SRAMs: +5.1 ps after the setup repair, -74.4 ps
-# after two hold rounds, and 18 slew misses), so slew and setup are repaired first in a round where they miss.
+# back 30 ps at SS from the SRAM read captures, so hold is repaired again until both corners hold.
 for {set round 1} {$round <= 3} {incr round} {
   estimate_parasitics -global_routing
   set hold_left [expr {min([sta::worst_slack_scene [sta::find_scene slow] min], [sta::worst_slack_scene [sta::find_scene fast] min])}]
+  puts [format "5_1_groute: hold round %d, worst hold %.1f ps" $round [sta::time_sta_ui $hold_left]]
+  # The trial with the clock leaves moved repairs setup too, since its first form fell from +5.1 ps to -74.4 ps
+  # at SS over these rounds
   set setup_left [sta::worst_slack_scene [sta::find_scene slow] max]
-  puts [format "5_1_groute: round %d, worst hold %.1f ps, worst setup %.1f ps at SS" $round \
-    [sta::time_sta_ui $hold_left] [sta::time_sta_ui $setup_left]]
-  sta::redirect_string_begin
-  report_check_types -max_slew -max_capacitance -violators
-  set electrical [regexp {\(VIOLATED\)} [sta::redirect_string_end]]
-  if {$hold_left >= 0 && $setup_left >= 0 && !$electrical} break
-  if {$electrical} { repair_design -slew_margin 15 -cap_margin 20 }
-  if {$setup_left < 0} { repair_timing -setup -setup_margin 5 }
+  if {$hold_left >= 0 && ($clock_leaves ne "move" || $setup_left >= 0)} break
+  if {$clock_leaves eq "move" && $setup_left < 0} { repair_timing -setup -setup_margin 5 }
   repair_timing -hold -hold_margin 10
   global_route -start_incremental
   detailed_placement

@@ -562,17 +562,15 @@ proc balance_port_groups {rounds aim stage} {
   }
 }
 
-# Keep clock leaves on their side of the SRAMs
+# Keep clock leaves on their side of the SRAMs (FLOW_CLOCK_LEAVES=move, a trial)
 # The SRAMs stand along the bottom edge as walls 84 um tall, in facing pairs 10 um apart, and block M1 to M4.
 # The tree builder sets a buffer between its sinks and its parent, and a buffer that lands on an SRAM goes to
 # the macro's nearer edge, which can be the far side from its sinks. The router then takes the leaf over or
 # around the macro (R13: u_map_2's capture and data clocks routed to three to five times their span, 120.5 ps
 # at TT after global route). A buffer whose sinks all lie across an SRAM is moved to their centre with its
-# dummy loads, where a buffer drives it. Where only some lie across, they get a buffer of the driver's kind at
-# their centre, behind the driver. A trial that hung such buffers on the driver's input net, and moved buffers
-# that a clock gate drives, left every register and gate clock pin at 52.3 ps or less at TT after global
-# route, but drew the long wires onto gate outputs (341 ps of slew at SS on u_map_4's root gate). Clock gates
-# stay where they are.
+# dummy loads, where a buffer drives it. Nets with sinks on both sides are only counted: a first trial that
+# gave the far sinks a buffer on the driver's input net drew long wires onto gate outputs (341 ps of slew at
+# SS), and R15, which put that buffer behind the driver, broke the port balance's leaf nets (576 ps).
 proc macro_boxes {} {
   set boxes {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -594,13 +592,12 @@ proc across_macro {boxes from to} {
   }
   return 0
 }
-set ::macro_leaves 0
 proc keep_leaves_by_macros {stage} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set boxes [macro_boxes]
   set moved 0
-  set split 0
+  set left 0
   set gated 0
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
@@ -634,33 +631,16 @@ proc keep_leaves_by_macros {stage} {
     # Move a driver whose sinks all lie across, if a buffer drives it
     set upper_driver [[[$driver_inst findITerm A] getNet] getFirstOutput]
     set buffered [expr {$upper_driver ne "NULL" && [regexp {^(BUF|HB)} [[[$upper_driver getInst] getMaster] getName]]}]
-    if {![llength $near] && $buffered} {
-      foreach inst [concat [list $driver_inst] $dummies] {
-        $inst setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
-        $inst setPlacementStatus PLACED
-      }
-      incr moved
+    if {[llength $near] || !$buffered} {
+      incr left
       continue
     }
-
-    # Give the far sinks a buffer of their own, behind the driver
-    set upper $net
-    incr ::macro_leaves
-    while {[$block findInst "clock_side_$::macro_leaves"] ne "NULL" || \
-      [$block findNet "clock_side_net_$::macro_leaves"] ne "NULL"} { incr ::macro_leaves }
-    set buffer [odb::dbInst_create $block $master "clock_side_$::macro_leaves"]
-    $buffer setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
-    $buffer setPlacementStatus PLACED
-    set out [odb::dbNet_create $block "clock_side_net_$::macro_leaves"]
-    $out setSigType CLOCK
-    [$buffer findITerm A] connect $upper
-    [$buffer findITerm Y] connect $out
-    foreach term $far {
-      $term disconnect
-      $term connect $out
+    foreach inst [concat [list $driver_inst] $dummies] {
+      $inst setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
+      $inst setPlacementStatus PLACED
     }
-    incr split
+    incr moved
   }
   detailed_placement
-  puts "clock leaves at $stage: $moved drivers moved to their sinks across an SRAM, $split buffers added for part of a leaf, $gated gate outputs left across"
+  puts "clock leaves at $stage: $moved drivers moved to their sinks across an SRAM, $left buffers and $gated gates left with sinks across"
 }

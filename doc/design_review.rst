@@ -84,9 +84,9 @@ clock gate bench (``tests/gating/``),   ``make bench``            both runs pass
 Surviving mutants
 -----------------
 
-The sign-off mutant checks of R11 and R13 caught 28 of 30 mutants and 17
+The sign-off mutant checks of R11, R13 and R14 caught 28 of 30 mutants and 17
 of 20 control mutants, above the limits of 85% and 70%. Mutants 21, 103
-and 108 survive in both, as they did in R07 and R09. None of them changes an output
+and 108 survive in all three, as they did in R07 and R09. None of them changes an output
 of the block, so no bench test can kill them, and each has a formal check
 of its own in ``tests/formal/`` that compares the design with the mutated
 design in a miter, with ``scan_en`` low.

@@ -462,7 +462,9 @@ endpoint has 10 ps. Clock-tree cells and registers are never swapped.
 On R13's routed database, swaps of eight hold buffers and one inverter took
 the worst hold at FF from -2.2 ps to +5.6 ps while setup at SS stayed at
 +10.2 ps, so step 2 was not needed (the ECO stage run on R13's
-``6_final`` database at commit 36667b1). Step 2, with its routing, runs only
+``6_final`` database at commit 36667b1). In R14, the clean run of that
+commit, the same nine swaps took hold at FF from -2.1 ps to +5.63 ps at
+sign-off, with setup at SS +11.2 ps. Step 2, with its routing, runs only
 where the swaps leave a miss. A fanout over the flow's guide of 24 no
 longer starts step 2, because the sign-off constraints set no fanout
 limit and step 2 does not repair fanout (R13 had one buffer at 26 loads).

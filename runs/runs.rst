@@ -48,4 +48,19 @@ R13   b590cbc   make signoff      +10.2 ps   0           +12.1 ps SS, 0         
                 ECO routing
                 stopped, swaps
                 only; FAIL: hold)
+R14   36667b1   make signoff      +11.2 ps   0           +12.1 ps SS, 0         0     26,014       r14_signoff.rst
+                (clean checkout;                         +5.63 ps FF
+                OPEN: clock
+                slew pending)
+R15   957c6a1,  clock leaves by   -74.4 ps   -620.4 ps   +3.3 ps SS   0         not   not read     r15_clock_leaves.rst
+      137e16a   the SRAMs: trials (form 1,   (form 1,    (form 1)               run
+                to global route;  global     global
+                clean run         route);    route)
+                stopped at the    +5.3 ps
+                tree              (form 3)
+R16   137e16a   make signoff      not        not         not          not run   not   not read     r14_signoff.rst
+                (clean checkout;  reached    reached     reached                  run
+                detailed route
+                killed for
+                memory)
 ===== ========= ================= ========== =========== ============ ========= ===== ============ =========================

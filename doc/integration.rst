@@ -204,6 +204,74 @@ strap. Connect them from the layer above. Inside the block M1 to M7 carry signal
 power. The abstract blocks M1 to M9 over the whole outline, so your router
 may run nothing over the block on those layers.
 
+Power by unit
+~~~~~~~~~~~~~
+
+The table splits the standard-cell power above by unit, at TT on R18's
+routed netlist with the same activity files (full load ``test=workload``,
+two channels ``test=partial`` with channels 0 and 3 up, idle
+``test=idle``). ``scripts/power_by_unit.py`` made it from R18's build. It
+reports the power of every cell with the same OpenROAD power script as
+``scripts/power_by_load.py`` and gives each cell to the top-level instance
+that holds it in the RTL. Cells that synthesis named are traced through
+its hierarchical netlist, and cells that the flow added go to the unit in
+their name or to their own rows. A clock-tree cell counts as ungated when
+no clock gate lies between it and ``clk``. Hold buffers and other flow
+cells (repair, port and wire buffers) are not given to a unit. The SRAM
+macros are not in the table, as above.
+
+============================ ================== ========== ============ ========= ========
+Unit (instance)              Module             Full       Two channels Idle      Share of
+                                                (R18)      (R18)        (R18)     full
+============================ ================== ========== ============ ========= ========
+``u_cascade``                icu_notch_cascade  14.366 mW  3.671 mW     0.080 mW  43.7%
+``u_power_lane``             icu_power_lane     0.463 mW   0.223 mW     0.063 mW  1.4%
+``u_detector``               icu_detector       1.336 mW   0.612 mW     0.035 mW  4.1%
+``u_map_0``                  icu_map_ctrl       0.300 mW   0.282 mW     0.051 mW  0.9%
+``u_map_1``                  icu_map_ctrl       0.289 mW   0.045 mW     0.050 mW  0.9%
+``u_map_2``                  icu_map_ctrl       0.290 mW   0.045 mW     0.050 mW  0.9%
+``u_map_3``                  icu_map_ctrl       0.371 mW   0.359 mW     0.053 mW  1.1%
+``u_map_4``                  icu_map_ctrl       0.302 mW   0.042 mW     0.045 mW  0.9%
+``g_tracker[0].u_tracker``   icu_peak_tracker   0.201 mW   0.134 mW     0.005 mW  0.6%
+``g_tracker[1].u_tracker``   icu_peak_tracker   0.205 mW   0.076 mW     0.005 mW  0.6%
+``g_tracker[2].u_tracker``   icu_peak_tracker   0.201 mW   0.075 mW     0.005 mW  0.6%
+``g_tracker[3].u_tracker``   icu_peak_tracker   0.201 mW   0.138 mW     0.005 mW  0.6%
+``g_tracker[4].u_tracker``   icu_peak_tracker   0.194 mW   0.076 mW     0.005 mW  0.6%
+``u_tracker_gate``           icu_clock_gate     0.003 mW   0.003 mW     0.000 mW  0.0%
+``u_rotator``                icu_rotator        0.040 mW   0.023 mW     0.010 mW  0.1%
+``u_pkt_rx``                 icu_pkt_rx         0.583 mW   0.294 mW     0.194 mW  1.8%
+``u_regfile``                icu_regfile        0.269 mW   0.132 mW     0.104 mW  0.8%
+``u_ers_tx``                 icu_ers_tx         0.338 mW   0.167 mW     0.110 mW  1.0%
+top-level logic              gladstone_icu      0.007 mW   0.007 mW     0.004 mW  0.0%
+clock tree, ungated                             2.185 mW   2.185 mW     2.185 mW  6.6%
+clock tree, behind gates                        7.160 mW   3.818 mW     0.365 mW  21.8%
+hold buffers                                    0.416 mW   0.202 mW     0.059 mW  1.3%
+other flow cells                                3.185 mW   1.233 mW     0.196 mW  9.7%
+total                                           32.903 mW  13.843 mW    3.680 mW  100%
+============================ ================== ========== ============ ========= ========
+
+The rows sum to 32.903 mW at full load, where the power report of the same
+session and ``scripts/power_by_load.py`` give 32.902 mW. OpenROAD sums its
+report in single precision over about 736,000 cells, including the tap and
+filler cells, which draw nothing, and that explains the 1.7 uW. The
+other two loads agree to the three decimals shown.
+
+At full load the cascade takes 44% of the power and the clock tree 28%.
+At idle 2.185 mW, 59% of the total, is the ungated part of the clock tree,
+from ``clk`` to the clock gates and to the few ungated registers, which
+toggles at every load. The cascade, trackers and rotator fall to little
+more than their leakage, because their root gates stay closed. What else
+remains at idle is the packet path (``u_pkt_rx``, ``u_regfile`` and
+``u_ers_tx``), which the idle run keeps busy with register accesses, the
+map clear after reset and the map reads in each map controller, and the
+power lane. The
+lane squares every ``s_eq`` beat, configuration packets included, because
+its squarer is isolated by the port's valid bit and not by the decision to
+apply the beat (the specification, Operand isolation). With two channels
+up, the maps of the three channels that are down drop to about 0.045 mW,
+but their trackers still take about 0.075 mW each, because the five trackers share
+one root gate and the detector's record bus.
+
 Views
 -----
 

@@ -280,16 +280,23 @@ Before the tree is built, each clock gate whose registers lie on both
 sides of an SRAM is split by side (``flow/clock_gates.tcl``): the
 registers in each pin channel, and those in the band above the SRAM row,
 get a copy of the gate of their own, placed among them, with the same
-clock input, enable and test enable. No gated net then reaches across a
-macro, so the tree builder's clusters and leaf buffers stay on their
-registers' side. Synthesis gives 322 gates; the split adds 44 copies, each
-of its gate's size, and the SRAM gates stay whole. The scan chains are
+clock input, enable and test enable. The function is therefore unchanged,
+and sign-off's equivalence check, which proves clock gates as enables,
+covers the copies. No gated net then reaches across a macro, so the tree
+builder's clusters and leaf buffers stay on their registers' side.
+Synthesis gives 322 gates; the split adds 44 copies, each of its gate's
+size, because the tree builder puts a buffer tree under every gated net
+and a gate drives only the first buffers of it. The SRAM gates stay whole,
+since the clock-tree stage hangs them on the tree by hand for the SRAM
+lead (below). The scan chains are
 then stitched again by the gates and their copies (``flow/scan.py
 restitch``, see `Scan`_). The reason is in the record of run R17: in R14's
 flow every clock pin over 50 ps at TT was driven from the far side of an
 SRAM or along a channel from the band above, by a tree buffer or a padding
 buffer that the tree builder had placed between registers on both sides of
-a macro and that had been pushed to the macro's nearer edge.
+a macro and that had been pushed to the macro's nearer edge. The router
+then took those leaves over or around the macro, which caused the clock
+pin slew misses at TT.
 
 The clock-tree stage (``flow/cts.tcl``) builds the tree from a
 ``BUFx12_ASAP7_75t_L`` root with ``BUFx4``, ``BUFx8`` and ``BUFx12``
@@ -374,6 +381,93 @@ the tree is built (``flow/scan.py restitch``). The ports' buffers stay, and
 the buffers that repair had put on the old links are removed. In R17's
 trial with 1,106 copies this took the scan shift hold buffers from 3,438 to
 1,087 at global route.
+
+Operand isolation
+-----------------
+
+A datapath whose result is not used is kept still in one of two ways. In
+most units its operand registers sit behind a leaf clock gate (see
+`Clocking`_) and hold their last value, so nothing after them toggles. In
+three places an operand is forced to zero by an AND with the enable before
+it enters the datapath: the Booth digits of the notch multipliers, the
+stored products F and G in a section's first cycle, and the error vector
+at the power lane's squarer. The table lists the arithmetic datapaths of
+the RTL with the instance that holds them, as the RTL names it, and the
+enable that lets their operands change. Every clock gate in the table is
+also open while ``rst_q_n`` is low. Above these gates, the root gates of
+the cascade, the detector and each map controller (``u_root_gate``) and
+the top's ``u_tracker_gate`` for the trackers and the rotator stop all of
+their unit's gated registers while it has no work.
+
+======================= =========================== ============================================== ================================
+Datapath                Instance (module)           Operands                                       Enable
+======================= =========================== ============================================== ================================
+U = X - F               ``u_cascade``,              Not isolated. The adder works on every sample  none (``old_enable`` selects
+                        ``g_section[i].u_section``  in the slot, and ``old_enable`` selects its    after the adder)
+                        (icu_notch_section)         result after it.
+Y = U + G, R = F - G    same                        F and G are forced to zero by an AND before    ``old_enable``, ``in_valid``
+                                                    the first register (``s1_f_*``, ``s1_g_*``),
+                                                    which ``u_s1_gate`` clocks only for a valid
+                                                    slot.
+loop multiplier W = zY  same                        The Booth digits of the new coefficient are    ``s1_form``, ``s1_valid``
+                                                    forced to zero by an AND (``zr_digits``,
+                                                    ``zi_digits``) and registered by
+                                                    ``u_s2_gate``. Y changes with every sample,
+                                                    but with zero digits every Booth row is zero,
+                                                    so the carry-save tree stays still.
+feed multiplier F = zx  same                        The same zero digits, and x and k held in      ``s1_valid && s1_form``
+                                                    ``s2_x_*`` and ``s2_k`` by
+                                                    ``u_s2_operand_gate``.
+final add, scale, shift same                        ``m1_*``, ``m2_*`` and ``m3_*`` held by        ``s2_form``, ``m1_valid``,
+                                                    ``u_m1_gate``, ``u_m2_gate`` and               ``m2_valid``
+                                                    ``u_m3_gate``.
+magnitude, accumulator  same                        ``s2_removed_*``, ``s3_*`` and ``s4_*`` held   ``s1_valid && s1_measure``,
+                                                    by ``u_s2_removed_gate``, ``u_s3_gate`` and    ``s2_measure``, ``s3_measure``
+                                                    ``u_s4_gate``.
+squarer I^2 + Q^2       ``u_power_lane``            ``port_i`` and ``port_q`` are forced to zero   ``port_valid``
+                        (icu_power_lane)            by an AND (``operand_i``, ``operand_q``), and
+                                                    the squares are held in ``square_sum`` and
+                                                    ``square_carry`` by ``u_square_gate``.
+own and pair sums       same                        ``square_*`` held as above. The waiting power  ``port_valid``
+                                                    of the beat's channel is selected from the map
+                                                    controllers and not forced.
+power packing           same                        ``power`` and ``pair_power`` held by           ``beat_valid & beat_apply``
+                                                    ``u_power_gate``.
+limit, average, floor   ``u_detector``              ``stage2_*`` and ``stage3_*`` held by          ``hit`` (``beat_apply`` or
+                        (icu_detector)              ``u_stage2_gate`` and ``u_stage3_gate``, and   ``beat_map_read``),
+                                                    the lane's codes and power by its              ``stage2_valid``
+                                                    ``u_pack_gate``.
+repack, floor move      same                        ``stage4_*`` held by ``u_stage4_gate``, and    ``stage3_valid``,
+                                                    ``floor_latest`` by ``u_latest_gate``.         ``stage4_valid & stage4_floor``
+CORDIC and magnitude    ``u_rotator``               ``x``, ``y``, ``z``, ``zr``, ``zi``,           ``starting || state != IDLE``,
+                        (icu_rotator)               ``square_*`` and ``size_*`` held by            ``accept``
+                                                    ``u_datapath_gate``, and the job fields by
+                                                    ``u_job_gate``.
+coverage compares       ``g_tracker[c].u_tracker``  Not isolated by channel. ``trk_entry`` and     ``stage4_valid & stage4_apply``
+                        (icu_peak_tracker)          ``trk_power`` come from the detector's record  in the detector, for a record
+                                                    register, which the five trackers share, so    of any channel
+                                                    each tracker's distances and compares follow
+                                                    every record.
+word merge              ``u_map_c`` (icu_map_ctrl)  Not isolated by channel. ``update_data`` from  ``update_now`` (the write
+                                                    the detector reaches all five merges, and only word only)
+                                                    ``write_word`` is held, by ``u_data_gate``.
+SRAM access             ``u_map_c``,                The macro's clock is gated by                  ``read_en | write_en``
+                        ``g_macro[m].u_sram``       ``u_macro_gate``, and ``ce_in`` is low between
+                        (icu_sram)                  accesses. The address follows ``beat_entry``
+                                                    on every beat, and the write data is held in
+                                                    ``write_word``.
+======================= =========================== ============================================== ================================
+
+Three things are weaker than the rest. The squarer is isolated by
+``port_valid``, which is high for every ``s_eq`` beat, so it also squares
+configuration packets and error vectors that are then dropped or belong to
+a channel that is down. ``beat_apply``, which decides whether the square is
+used, comes a cycle later. The first-cycle adder U = X - F of a section
+works on every sample whether or not the channel's notch is enabled. The
+peak trackers and the map controllers compare or merge the shared record
+and update buses in every channel's instance, not only in the channel
+that the record belongs to. The detector's average and floor step also run
+for map reads, where only the read entry is used.
 
 Timing budgets
 --------------
@@ -507,7 +601,13 @@ the worst hold at FF from -2.2 ps to +5.6 ps while setup at SS stayed at
 ``6_final`` database at commit 36667b1). In R14, the clean run of that
 commit, the same nine swaps took hold at FF from -2.1 ps to +5.63 ps at
 sign-off, with setup at SS +11.2 ps. Step 2, with its routing, runs only
-where the swaps leave a miss. A fanout over the flow's guide of 24 no
+where the swaps leave a miss. If it cannot route clean, or
+``FLOW_ECO_REROUTE=0`` turns it off, the swaps alone are applied to the
+routed database (``flow/eco_apply.tcl``), and what they leave stays a
+miss. The flow never routes the whole block again. In R05 the routing of
+the touched nets stopped on a pin without access (DRT-1231), and a full
+re-route of every signal wire, tried there as a fall-back, stalled at
+1,512 violations. A fanout over the flow's guide of 24 no
 longer starts step 2, because the sign-off constraints set no fanout
 limit and step 2 does not repair fanout (R13 had one buffer at 26 loads).
 

@@ -17,16 +17,16 @@ views: $(foreach corner,slow typical fast,$(FLOW_VIEWS)/$(FLOW_TOP)_$(corner).li
 
 # Clock tree and timing repair
 # Split the clock gates and stitch the chains again by the copies
-$(FLOW_BUILD)/4_0_gates.odb: $(FLOW_BUILD)/3_place_detail.odb flow/clock_gates_stage.tcl flow/clock_gates.tcl $(FLOW_BACKEND)
+$(FLOW_BUILD)/4_0_gates.odb: $(FLOW_BUILD)/3_place_detail.odb flow/clock_gates_stage.tcl flow/clock_gates.tcl flow/clock_trunk.tcl $(FLOW_BACKEND)
 	$(OPENROAD) -log $(FLOW_LOGS)/4_0_gates.log flow/clock_gates_stage.tcl
 
 $(FLOW_BUILD)/4_0_scan.odb: $(FLOW_BUILD)/4_0_gates.odb flow/scan.py
-	if [ "$${FLOW_CLOCK_GATES:-split}" = split ]; then \
+	if [ "$${FLOW_CLOCK_GATES:-split}" != off ]; then \
 	  $(OPENROAD_PYTHON) -log $(FLOW_LOGS)/4_0_scan.log flow/scan.py restitch \
 	    $(FLOW_BUILD)/4_0_gates.odb $@ $(FLOW_REPORTS)/scan_chains.txt; \
 	else cp $(FLOW_BUILD)/4_0_gates.odb $@; fi
 
-$(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/4_0_scan.odb flow/cts.tcl flow/port_clock.tcl $(FLOW_BACKEND)
+$(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/4_0_scan.odb flow/cts.tcl flow/clock_trunk.tcl flow/port_clock.tcl $(FLOW_BACKEND)
 	$(OPENROAD) -log $(FLOW_LOGS)/4_1_cts.log flow/cts.tcl
 
 # Port registers balanced again on global routes

@@ -9,9 +9,15 @@ set port_balance [expr {[info exists ::env(FLOW_PORT_BALANCE)] ? $::env(FLOW_POR
 set clock_leaves [expr {[info exists ::env(FLOW_CLOCK_LEAVES)] ? $::env(FLOW_CLOCK_LEAVES) : "off"}]
 if {$clock_leaves ni {off move}} { utl::error FLW 47 "FLOW_CLOCK_LEAVES is $clock_leaves, not off or move" }
 
-# Whether the clock-tree stage splits the clock gates by location (split, flow/clock_gates.tcl) or not (off)
+# Whether the clock-tree stage splits the clock gates by side of the SRAMs (split, flow/clock_gates.tcl), by trunk
+# tap (tap, flow/clock_trunk.tcl) or not (off)
 set clock_gates [expr {[info exists ::env(FLOW_CLOCK_GATES)] ? $::env(FLOW_CLOCK_GATES) : "split"}]
-if {$clock_gates ni {off split}} { utl::error FLW 48 "FLOW_CLOCK_GATES is $clock_gates, not off or split" }
+if {$clock_gates ni {off split tap}} { utl::error FLW 48 "FLOW_CLOCK_GATES is $clock_gates, not off, split or tap" }
+
+# How the clock-tree stage builds the tree above the gates: by the tree builder (builder) or as a planned trunk
+# with taps (trunk, flow/clock_trunk.tcl)
+set clock_tree [expr {[info exists ::env(FLOW_CLOCK_TREE)] ? $::env(FLOW_CLOCK_TREE) : "builder"}]
+if {$clock_tree ni {builder trunk}} { utl::error FLW 50 "FLOW_CLOCK_TREE is $clock_tree, not builder or trunk" }
 
 # Typical views, for clock slew and the hand-off
 set typical_libs [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_LVT_TT_nldm_2*.lib*]]

@@ -1,24 +1,4 @@
 # Clock gates split by side of the SRAMs
-#
-# Sourced by the clock-tree stage's first step (flow/clock_gates_stage.tcl). Synthesis gives each enable one clock
-# gate, wherever its registers lie. Where a gate's registers lie on both sides of an SRAM (in a pin channel and
-# above the SRAM row, or in two channels), the tree builder clusters them together and can place the leaf buffer
-# on the far side of the macro, and the router then takes the leaf over or around it: that was the cause of the
-# clock pin slew misses at TT (run R17's diagnosis, runs/r17_clock_diagnosis.txt). Here such a gate is split
-# into copies, one for the registers on each side, each placed among its own registers, so that no gated net
-# reaches across a macro and the tree builder's clusters stay on one side by construction. Every copy takes the
-# same clock input, enable and test enable as the gate it copies, so the function is unchanged; sign-off's
-# equivalence proves clock gates as enables. Each copy keeps its gate's size, since the tree builder puts a
-# buffer tree under every gated net and the gate drives only its first buffers.
-#
-# Gates are split from the leaves up: the deepest gates first, so that a gate's sinks include the copies of the
-# gates below it, at their new places. A group whose bounding box overlaps an SRAM is cut by side of the SRAMs
-# (the gap between macros below their top edge, or the band above the SRAM row). max_sinks and max_span_um
-# (half perimeter) can also halve any group along its longer side; they are off by default, since the trials
-# that capped groups at 16 sinks in 24 um and at 48 sinks in 60 um (run R17) made 1,106 and 423 copies and broke
-# the idle power limit (17.4% and 15.5% of full load on global-route estimates, against 14%). The first group
-# keeps the original gate, which moves to the group's centre; each other group gets a copy there. Gates that
-# drive an SRAM clock pin stay as they are (the SRAM lead in flow/cts.tcl hangs them on the tree by hand).
 
 # Centre of an instance's pin in microns
 proc gate_pin_xy {term} {
@@ -120,6 +100,9 @@ proc gate_groups {sinks max_sinks max_span_um macros} {
     [gate_groups [lrange $sorted $half end] $max_sinks $max_span_um $macros]]
 }
 
+# Split the gates whose registers lie on both sides of an SRAM
+# The caps on sinks and on the half perimeter (max_sinks, max_span_um) are off by default, because R17's trials at
+# 16 sinks in 24 um and at 48 sinks in 60 um made 1,106 and 423 copies and broke the idle power limit.
 proc clone_clock_gates {{max_sinks 1000000} {max_span_um 1000000.0}} {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -127,6 +110,8 @@ proc clone_clock_gates {{max_sinks 1000000} {max_span_um 1000000.0}} {
   set macros [gate_macro_boxes]
 
   # Gates, deepest first
+  # The deepest gates are split first, so that a gate's sinks include the copies of the gates below it at their
+  # new places.
   set gates {}
   foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} { lappend gates [list $inst [gate_depth $inst]] }
@@ -141,6 +126,9 @@ proc clone_clock_gates {{max_sinks 1000000} {max_span_um 1000000.0}} {
     lassign $entry gate depth
     set out [[$gate findITerm GCLK] getNet]
     if {$out eq "NULL"} continue
+    # Collect the sinks
+    # A gate that drives an SRAM clock pin stays whole, because the SRAM lead in flow/cts.tcl hangs it on the tree
+    # by hand.
     set sinks {}
     set drives_macro 0
     foreach term [$out getITerms] {
@@ -157,6 +145,7 @@ proc clone_clock_gates {{max_sinks 1000000} {max_span_um 1000000.0}} {
     set clock [[$gate findITerm CLK] getNet]
     set enable [[$gate findITerm ENA] getNet]
     set test [[$gate findITerm SE] getNet]
+    # Move the gate to its first group's centre and give each other group a copy there
     set number 0
     foreach group $groups {
       lassign [gate_group_box $group] x0 y0 x1 y1

@@ -13,7 +13,7 @@ estimate_parasitics -placement
 # Gates whose registers lay on both sides of an SRAM have been split by side, and the chains stitched again by
 # the gates and their copies (flow/clock_gates_stage.tcl). The copies share their gate's enable, whose nets now
 # reach further, and the new scan links are unbuffered, so both are repaired here.
-if {$clock_gates eq "split"} {
+if {$clock_gates ne "off"} {
   estimate_parasitics -placement
   repair_design
   detailed_placement
@@ -50,15 +50,26 @@ if {$clock_gates eq "split" && $gate_drive ne "tree"} {
 }
 
 # Build the tree
-# Sink clusters stay under 20 um across, so that a leaf cluster does not reach over an SRAM (17 um wide) from a
-# pin channel, and the upper half of the tree's levels route with the non-default rule (wider spacing).
-repair_clock_inverters
-if {$clock_gates eq "split"} {
+# FLOW_CLOCK_TREE=trunk builds the planned trunk, the gates' drive and the leaf buffers by script
+# (flow/clock_trunk.tcl). Otherwise the tree builder builds the whole tree. Its sink clusters stay under 20 um
+# across, so that a leaf cluster does not reach over an SRAM (17 um wide) from a pin channel, and the upper half
+# of the tree's levels route with the non-default rule (wider spacing).
+if {$clock_tree eq "trunk"} {
+  source flow/clock_trunk.tcl
+  source flow/port_clock.tcl
+  build_clock_trunk
+  trunk_leaves
+  detailed_placement
+  read_tree_constraints
+  trunk_balance
+} elseif {$clock_gates ne "off"} {
+  repair_clock_inverters
   clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
     -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 20 \
     -apply_ndr half -repair_clock_nets
 } else {
+  repair_clock_inverters
   clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
     -sink_clustering_enable -repair_clock_nets
@@ -128,6 +139,7 @@ while {1} {
     if {$driver eq "NULL"} continue
     set buffer [$driver getInst]
     if {![string match BUF* [[$buffer getMaster] getName]]} continue
+    if {[regexp {^clock_trunk_(root|spine|branch_|column)} [$buffer getName]]} continue
     $gate_clock disconnect
     $gate_clock connect [[$buffer findITerm A] getNet]
     if {[llength [$net getITerms]] == 1} {
@@ -137,6 +149,13 @@ while {1} {
     incr raised
   }
   if {!$raised} break
+}
+
+# Clock the SRAM read capture with its macro
+# Each macro's capture gates hang on the net of the macro's own gate, so that the read path sees only the
+# capture gate and its leaf buffer as skew.
+if {$clock_tree eq "trunk" && [info exists ::env(FLOW_TRUNK_CAPTURE)] && $::env(FLOW_TRUNK_CAPTURE) eq "macro"} {
+  trunk_capture_with_macros [dict keys $sram_gates]
 }
 
 # Sharpen slow clock edges and balance the port registers
@@ -185,5 +204,8 @@ global_connect
 check_supply_pins
 estimate_parasitics -placement
 report_corners 4_cts
+if {$clock_tree eq "trunk"} {
+  trunk_gate_report $reports/4_cts.clock_gates.txt
+}
 report_design_area
 write_db $build_dir/4_cts.odb

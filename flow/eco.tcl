@@ -1,17 +1,4 @@
 # Timing ECO on the routed database
-#
-# Two steps, each only if the one before leaves a miss:
-#   1. setup: swap cells on failing paths for their SLVT twins, and hold: swap cells of short paths for their
-#      RVT twins. The twins have the same outline and pins, so every wire stays as routed and no routing is
-#      needed. The swaps are listed in 7_eco_swaps.txt.
-#   2. hold, and setup that the swaps did not mend: sizing and buffers, legalized with every untouched cell
-#      locked, and the touched nets routed again from incremental global routes. Where that routing stops on a
-#      pin without access (DRT-1231) on a net it did not touch, that net's wires are dropped too and the routing
-#      runs again, up to four times.
-# If step 2 cannot route clean, or is turned off (FLOW_ECO_REROUTE=0), the swaps alone are applied to the routed
-# database by flow/eco_apply.tcl, in a session that never starts the global router, and what they leave stays a
-# miss. In the sign-off run R05 the touched-net routing stopped on DRT-1231, and a full re-route of every signal
-# wire, tried there as a fall-back, stalled at 1,512 violations; that fall-back is gone.
 
 source flow/backend.tcl
 load_corners 6_final
@@ -78,7 +65,8 @@ puts "eco: repairing [join $left {, }]"
 # The router's incremental mode drops the detailed wires of every net on a swapped cell (83 nets came out open
 # in R05), so the swaps are listed in 7_eco_swaps.txt and a second session, which never starts the global
 # router, applies them to the routed database with swapMaster and writes the final views.
-# The list is written once step 1 ends, so that what step 2 resizes never enters it.
+# The list is written once step 1 ends, so that what step 2 resizes never enters it. What the swaps leave stays a
+# miss.
 proc write_swaps {} {
   global build_dir before
   set swaps {}
@@ -217,6 +205,7 @@ if {[llength [dict keys [write_swaps]]]} {
   }
   puts "eco: after the swaps, left: [join $left {, }]"
 }
+# Stop at the swaps when routing repairs are off
 if {[info exists ::env(FLOW_ECO_REROUTE)] && !$::env(FLOW_ECO_REROUTE)} {
   swaps_only "routing repairs are off (FLOW_ECO_REROUTE=0)"
 }

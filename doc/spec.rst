@@ -276,83 +276,142 @@ there at the 10 ns shift cycle, together with every other path (a superset
 of the shift). The flow's own constraints give those paths ten functional
 cycles for setup, which the shift mode's 10 ns covers.
 
-Before the tree is built, each clock gate whose registers lie on both
-sides of an SRAM is split by side (``flow/clock_gates.tcl``): the
-registers in each pin channel, and those in the band above the SRAM row,
-get a copy of the gate of their own, placed among them, with the same
-clock input, enable and test enable. The function is therefore unchanged,
-and sign-off's equivalence check, which proves clock gates as enables,
-covers the copies. No gated net then reaches across a macro, so the tree
-builder's clusters and leaf buffers stay on their registers' side.
-Synthesis gives 322 gates; the split adds 44 copies, each of its gate's
-size, because the tree builder puts a buffer tree under every gated net
-and a gate drives only the first buffers of it. The SRAM gates stay whole,
-since the clock-tree stage hangs them on the tree by hand for the SRAM
-lead (below). The scan chains are
-then stitched again by the gates and their copies (``flow/scan.py
-restitch``, see `Scan`_). The reason is in the record of run R17: in R14's
-flow every clock pin over 50 ps at TT was driven from the far side of an
-SRAM or along a channel from the band above, by a tree buffer or a padding
-buffer that the tree builder had placed between registers on both sides of
-a macro and that had been pushed to the macro's nearer edge. The router
-then took those leaves over or around the macro, which caused the clock
-pin slew misses at TT.
+Before the tree is built, the clock gates are split by trunk tap
+(``flow/clock_trunk.tcl``, see `Clock trunk`_). The trunk serves the
+block from 24 tap regions: six columns, one up each pin channel between
+SRAMs and one up the central gap, each with two regions in its channel and
+two in the band above the SRAM row. No region reaches across a macro. A
+gate whose registers and child gates lie in more than one region gets a
+copy in each region that holds at least four of its sinks, placed at the
+centre of those sinks, with the same clock input, enable and test enable,
+so the function is unchanged. Sign-off's equivalence check proves clock
+gates as enables, so it covers the copies. Gates are split from the leaves
+up, so that a gate's sinks include the copies of the gates below it, and a
+nested gate's copy then sits in the same region as its parent's copy. The
+SRAM gates stay whole. Synthesis gives 322 gates, and the split adds 170
+copies. The scan chains are then stitched again by the gates and their
+copies (``flow/scan.py restitch``, see `Scan`_).
 
-The clock-tree stage (``flow/cts.tcl``) builds the tree from a
-``BUFx12_ASAP7_75t_L`` root with ``BUFx4``, ``BUFx8`` and ``BUFx12``
-buffers, with clock wires estimated on M5, where the trunk runs. Its sink
-clusters hold at most 16 sinks within 20 um, about an SRAM's width, and the
-upper half of its levels route with the tree builder's non-default rule.
-It then does three things that you would not get from the tree builder
-alone.
+Release 1.2's flow, which the option ``FLOW_CLOCK_TREE=builder`` still
+gives, splits a gate only where its registers lie on both sides of an SRAM
+(``flow/clock_gates.tcl``, 44 copies) and lets the tree builder build the
+whole tree. The record of run R17 gives the reason for that split. In
+R14's flow every clock pin over 50 ps at TT was driven from the far side
+of an SRAM, by a tree or padding buffer that the tree builder had placed
+between registers on both sides of a macro, and the router took those
+leaves over or around the macro.
+
+Clock trunk
+~~~~~~~~~~~
+
+The clock-tree stage (``flow/cts.tcl`` with ``flow/clock_trunk.tcl``)
+builds the tree by script, with no tree builder.
+
+========== =========================== =========================================
+Level      Cell                        Placed at, and what it drives
+========== =========================== =========================================
+root       ``BUFx24_ASAP7_75t_L``      the clock port, 105 um of spine up the
+                                       central gap
+spine      ``BUFx24_ASAP7_75t_L``      the lower band row, midway between the
+                                       branch buffers, which lie 80 um or less
+                                       away
+branches   three ``BUFx24``            west, centre and east, each at the middle
+                                       of its columns
+columns    six ``BUFx16f``             each column on the lower band row, with
+                                       its taps up to 85 um up or down
+taps       ``BUFx12f`` or ``BUFx8``    the centre of at most 12 loads within
+                                       30 um, in one tap region
+gates      ``ICGx3`` to ``ICGx8DC``    sized to the loads left on their nets
+fans       ``BUFx12f``                 one for each group of loads under a gate
+                                       with more than 12 loads or loads wider
+                                       than 40 um
+stage      ``BUFx8``                   the leaf buffers of registers that share
+                                       a net with gates
+leaves     ``BUFx4`` or ``BUFx8``      at most 16 registers within 20 um
+========== =========================== =========================================
+
+On R18's placement (run R20's trial T7, tree stage, placement estimates
+with clock wires on M5) the clock leaves the root buffer at 32 ps at SS,
+the spine buffer at 95 ps, the branch buffers at 131 to 148 ps, the column
+buffers at 166 to 189 ps and the taps at 215 to 265 ps (median 230 ps).
+Each trunk stage thus costs about 35 to 60 ps at SS, more than the 30 ps
+of a ``BUFx12`` stage on 60 um of M5 that the derivation below assumes.
+
+The root, spine, branch and column nets route with a rule of double width
+and spacing on M4 to M7. Every register is reached through exactly one leaf
+buffer, and a register that shares a net with a nested gate goes through
+one more buffer, the stage buffer, which stands in for the gate that its
+neighbours pass. Balance then comes from where each nest is driven. After
+the leaves, a tap load whose registers arrive more than 20 ps after the
+mean at SS, or whose port registers arrive more than 30 ps after it, is
+hung on its column net, one stage nearer the root, the latest first, at
+most eight on a column net and only within 60 um of its column buffer.
+Deeper nests need this, single gates do not. A column net with many or far
+loads gives them slow edges (trial T7 of run R20 hung 18 loads on one
+column, and two of them saw 114 ps at TT at global route), and nothing is
+hung above a column, since the branch and spine nets run the width of the
+block. The remaining padding is the port balance's delay cells in front of
+early port registers (see below).
+
+The flow then does three things to the tree.
 
 * Each SRAM gate is upsized to ``ICGx4_ASAP7_75t_L``, because an ``ICGx1``
-  drives the macro's 25 fF clock pin with a slow edge that the tree
-  builder would otherwise balance against.
+  drives the macro's 25 fF clock pin with a slow edge.
 * Each SRAM clock must lead the register mean by 45 ps at FF, because the
   macro's inputs need 50 ps of hold and 8 ps of uncertainty, which a
   flop's own clock to output covers only in part. A gate that lags is hung
-  one tree level higher, so that hold repair has few buffers to place in
-  the pin channels.
+  one level higher, up to its column net.
 * Slow clock edges are sharpened, and the port registers are balanced by
   moving whole gated groups, on placement estimates and again on global
   routes (``flow/port_clock.tcl``), because sign-off holds them within
   47.05 ps of the mean clock arrival (see `Port budgets`_).
+
+The stage writes every gate, with its depth, its loads, the registers below
+it, its cell, the clock arrival at its clock pin at SS and FF and the setup
+slack of its enable, to ``reports/4_cts.clock_gates.txt``. The gates at
+depth 0 see the earliest clock, and their enable slack is the one to watch
+(see the requirements' known risks).
+
+With ``FLOW_TRUNK_CAPTURE=macro`` each SRAM's read-capture gates hang on
+its macro gate's net after the lead, so that the read path sees only the
+capture gate and its leaf as skew. In the trial of that form (R20's trial
+T5) the capture registers then led the mean by the macro's lead of 50 to
+99 ps at FF, and after three rounds of hold repair misses of up to 72 ps
+at FF were left on paths that started at them. The trial was stopped
+there, and the option is not the default (see the record of run R20).
 
 The resulting insertion delays by corner are in the integration notes.
 
 Insertion delay
 ~~~~~~~~~~~~~~~
 
-The tree builder balances every gated branch against the deepest one, so
-the insertion delay is set by that branch. The deepest registers are in
-the first notch section, behind the cascade's root gate, a section gate
-and a stage gate. Under every gated net the tree builder puts a buffer tree
-of its own, at least two ``BUFx12`` levels even where the gate drives a few
-local sinks, so each nesting level costs about 70 ps at SS: about 20 ps in
-the gate and 50 ps in its two buffers (run R17, trial A). Six trunk levels
-bring the clock 277 ps from the port into the band above the SRAMs, and the
-three nested levels put the deepest register near 530 ps at SS even with
-every gate split into groups of 16 sinks. The other registers are padded up
-to it by the tree builder's delay buffers.
+The outline sets what the tree needs. The clock enters in the middle of
+the south edge, and the farthest register lies about 300 um away
+(Manhattan). The trunk's stage count follows from its distances: 105 um up
+the central gap to the lower band row, up to 92 um along it from the spine
+to the farthest column (two stages, spine to branch and branch to column),
+and up to 85 um along a column to its farthest tap. With each stage of
+strong buffers on M5 driving 80 to 110 um, that is five stages from the
+port to the taps, root, spine, branch, column and tap. At about 30 ps a
+stage at SS, the taps are reached in about 150 ps. Below them, three gate
+levels of about 25 ps at most and one leaf level of about 25 ps bring the
+deepest register to about 320 ps at SS, and a register under a single gate
+to about 225 ps. Hanging the deeper nests one stage higher closes most of
+that gap, so a mean near 300 ps at SS is the aim.
 
-What the outline needs is less. The clock enters in the middle of the south
-edge, and the farthest register lies about 300 um away (Manhattan). Five
-``BUFx12`` stages on M5 cover that in about 150 ps at SS; with 85 ps from
-the port to the root buffer, three gate levels of about 20 ps and one leaf
-level of about 25 ps, the deepest register needs about 320 ps at SS.
+The tree builder of release 1.2 did not reach it. It balances every gated
+branch against the deepest one, puts a tree of at least two ``BUFx12``
+levels under every gated net, and pads the rest with delay buffers: R18 had
+a mean of 587.8 ps at SS, with 236.2 ps of padding a register, on routed
+parasitics. Splitting gates into small local groups under the tree
+builder (R17, trials B and E) cut the mean to 530 ps on global routes but
+raised the idle power over its limit.
 
-The released flow does not reach that. Splitting gates into small local
-groups (R17, trials B and E) cut the mean insertion delay at SS from 619 ps
-to 530 ps on global routes and the padding from 221 ps to 129 ps a sink,
-but the 423 to 1,106 extra gates, each clocked every cycle, and the buffer
-pairs under them raised the idle power to 15.5% and 17.4% of full load
-against the 14% limit. Leaving small gated nets to their gate
-(``FLOW_GATE_DRIVE``) only moved the padding. The split by side of the
-SRAMs keeps the power, and the insertion delay stays near R14's: the
-routed figures are in the integration notes. Reducing it further needs the
-buffer pair under each gated net gone without more gates, for example a
-tree built by the flow itself from the gates up, which is not done.
+The trunk gets closer. At the tree stage of R20's trial T7 the mean is
+348.0 ps at SS (261.3 to 431.1 ps), with no tree-builder padding, because
+the trunk's stages cost more than the 30 ps assumed above (see `Clock
+trunk`_), and the deepest nests are not all hung higher. The routed
+figures are in the integration notes.
 
 Scan
 ~~~~

@@ -4,7 +4,7 @@ FLOW_KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 FLOW_VIEWS := $(FLOW_BUILD)/views
 FLOW_BACKEND := flow/backend.tcl
 
-.PHONY: cts groute droute finish eco gds views picture routed-picture clock-detail
+.PHONY: cts groute droute finish eco gds views picture routed-picture clock-picture clock-detail
 
 cts: $(FLOW_BUILD)/4_cts.odb $(FLOW_REPORTS)/4_cts.clock.txt
 groute: $(FLOW_BUILD)/5_1_groute.odb
@@ -92,4 +92,12 @@ picture: $(FLOW_PICTURE_DB) flow/placement_dump.py flow/picture.py
 # Picture of the routed layout, from the final GDS, with the SRAM macros and the units' register regions marked
 routed-picture: $(FLOW_BUILD)/final.gds flow/layout_picture.py
 	$(FLOW_KLAYOUT_PYTHON) flow/layout_picture.py $(FLOW_BUILD)/final.gds $(FLOW_REPORTS)/routed.png \
+	  --width 1400 --title "$(FLOW_PICTURE_TITLE)"
+
+# Picture of the clock tree (trunk, clock gates and leaf buffers over the SRAMs), titled with the run
+FLOW_CLOCK_PICTURE_DB ?= $(FLOW_BUILD)/4_cts.odb
+
+clock-picture: $(FLOW_CLOCK_PICTURE_DB) flow/clock_tree_dump.py flow/clock_picture.py
+	$(OPENROAD_PYTHON) flow/clock_tree_dump.py $(FLOW_CLOCK_PICTURE_DB) $(FLOW_REPORTS)/clock_tree.txt
+	$(FLOW_KLAYOUT_PYTHON) flow/clock_picture.py $(FLOW_REPORTS)/clock_tree.txt $(FLOW_REPORTS)/clock_tree.png \
 	  --width 1400 --title "$(FLOW_PICTURE_TITLE)"

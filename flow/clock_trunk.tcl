@@ -293,7 +293,7 @@ proc build_clock_trunk {{tap_sinks 12} {tap_span_um 30.0}} {
 # that the other registers pass, so that every register sees the same number of stages below its nest's gate.
 # A gate with more than load_count loads, or loads wider than load_span_um, drives them through branch
 # buffers, one for each group. Gates are sized to the loads that remain on their nets.
-proc trunk_leaves {{leaf_sinks 16} {leaf_span_um 20.0} {load_count 20} {load_span_um 50.0}} {
+proc trunk_leaves {{leaf_sinks 16} {leaf_span_um 20.0} {load_count 12} {load_span_um 40.0}} {
   set block [ord::get_db_block]
   set nets {}
   foreach inst [$block getInsts] {
@@ -356,7 +356,7 @@ proc trunk_leaves {{leaf_sinks 16} {leaf_span_um 20.0} {load_count 20} {load_spa
     }
     if {$gate ne ""} {
       set count [llength [trunk_loads $net]]
-      set master [expr {$count <= 2 ? "ICGx2_ASAP7_75t_L" : $count <= 6 ? "ICGx4_ASAP7_75t_L" : "ICGx8DC_ASAP7_75t_L"}]
+      set master [expr {$count <= 2 ? "ICGx3_ASAP7_75t_L" : $count <= 6 ? "ICGx4_ASAP7_75t_L" : "ICGx8DC_ASAP7_75t_L"}]
       $gate swapMaster [[ord::get_db] findMaster $master]
     }
   }
@@ -382,18 +382,21 @@ proc trunk_registers_below {term} {
 # Hang late nests higher up the trunk
 # A load on a tap whose registers arrive later than the mean at SS by more than late_ps, or whose port registers
 # arrive later than port_ps, moves to the column net in front of its tap buffer, one stage nearer the root. Nests
-# with three gate levels need this; single gates do not. Nothing is hung higher than a column net, since the
-# branch and spine nets run the width of the block and a stub on them gives a slow edge.
-proc trunk_balance {{late_ps 20.0} {port_ps 30.0}} {
+# with three gate levels need this; single gates do not. The latest loads go first, at most column_loads of them
+# on a column net and only those within reach_um of the column buffer, since a column net with many or far
+# loads gives them slow edges (trial T7: 18 loads on one column, 114 ps at TT at global route). Nothing is hung
+# higher than a column net, since the branch and spine nets run the width of the block.
+proc trunk_balance {{late_ps 20.0} {port_ps 30.0} {column_loads 8} {reach_um 60.0}} {
   set ports {}
   foreach pin [port_registers] { dict set ports [get_full_name $pin] 1 }
   estimate_parasitics -placement
   set mean [mean_clock_arrival clk slow]
-  set moved 0
+  set candidates {}
   set loads 0
   foreach inst [[ord::get_db_block] getInsts] {
     if {![string match clock_trunk_tap* [$inst getName]]} continue
     set upper [[$inst findITerm A] getNet]
+    lassign [gate_pin_xy [[[$upper getFirstOutput] getInst] findITerm Y]] column_x column_y
     foreach term [trunk_loads [[$inst findITerm Y] getNet]] {
       set pins [trunk_registers_below $term]
       if {![llength $pins]} continue
@@ -404,14 +407,24 @@ proc trunk_balance {{late_ps 20.0} {port_ps 30.0}} {
       foreach pin $pins arrival $arrivals {
         if {[dict exists $ports [get_full_name $pin]]} { set port_late [expr {max($port_late, $arrival - $mean)}] }
       }
-      if {$late > $late_ps || $port_late > $port_ps} {
-        $term disconnect
-        $term connect $upper
-        incr moved
-      }
+      lassign [gate_pin_xy $term] x y
+      if {abs($x - $column_x) + abs($y - $column_y) > $reach_um} continue
+      set score [expr {max($late - $late_ps, $port_late - $port_ps)}]
+      if {$score > 0} { lappend candidates [list $score $term $upper] }
     }
   }
-  puts [format "clock trunk: mean arrival %.1f ps at SS, %d of %d tap loads hung on their column" $mean $moved $loads]
+  set moved 0
+  set on_column {}
+  foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+    lassign $candidate score term upper
+    if {[dict exists $on_column $upper] && [dict get $on_column $upper] >= $column_loads} continue
+    dict incr on_column $upper
+    $term disconnect
+    $term connect $upper
+    incr moved
+  }
+  puts [format "clock trunk: mean arrival %.1f ps at SS, %d of %d tap loads hung on their column (%d late)" \
+    $mean $moved $loads [llength $candidates]]
 
   # Remove trunk buffers left without loads
   set removed 0

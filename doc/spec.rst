@@ -345,7 +345,7 @@ neighbours pass. Balance then comes from where each nest is driven. After
 the leaves, a tap load whose registers arrive more than 20 ps after the
 mean at SS, or whose port registers arrive more than 30 ps after it, is
 hung on its column net, one stage nearer the root, the latest first, at
-most four on a column net and only within 30 um of its column buffer.
+most eight on a column net and only within 60 um of its column buffer.
 Deeper nests need this, single gates do not. A column net with many or far
 loads gives them slow edges (trial T7 of run R20 hung 18 loads on one
 column, and two of them saw 114 ps at TT at global route), and nothing is

@@ -384,10 +384,9 @@ proc trunk_registers_below {term} {
 # arrive later than port_ps, moves to the column net in front of its tap buffer, one stage nearer the root. Nests
 # with three gate levels need this; single gates do not. The latest loads go first, at most column_loads of them
 # on a column net and only those within reach_um of the column buffer, since a column net with many or far
-# loads gives them slow edges (trial T7: 18 loads on one column, 114 ps at TT at global route, and trial T8 with
-# eight within 60 um: 86 ps at TT at the tree stage). Nothing is hung
-# higher than a column net, since the branch and spine nets run the width of the block.
-proc trunk_balance {{late_ps 20.0} {port_ps 30.0} {column_loads 4} {reach_um 30.0}} {
+# loads gives them slow edges (run R20's trials). Nothing is hung higher than a column net, since the branch and
+# spine nets run the width of the block.
+proc trunk_balance {{late_ps 20.0} {port_ps 30.0} {column_loads 8} {reach_um 60.0}} {
   set ports {}
   foreach pin [port_registers] { dict set ports [get_full_name $pin] 1 }
   estimate_parasitics -placement

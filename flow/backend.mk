@@ -46,8 +46,15 @@ $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_2_droute.odb flow/finish.tcl $(FLOW_B
 	$(OPENROAD) -log $(FLOW_LOGS)/6_final.log flow/finish.tcl
 
 # Repair what the extraction shows
+# A session that crashes in the hold swaps is followed by a new one that takes over its swap log (flow/eco.tcl),
+# at most four sessions in all
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/6_final.odb flow/eco.tcl flow/eco_apply.tcl $(FLOW_BACKEND)
-	$(OPENROAD) -log $(FLOW_LOGS)/7_eco.log flow/eco.tcl
+	rm -f $(FLOW_BUILD)/7_eco_hold_swaps.txt
+	for session in 1 2 3 4; do \
+	  $(OPENROAD) -log $(FLOW_LOGS)/7_eco_$$session.log flow/eco.tcl && break; \
+	  echo "eco: session $$session stopped"; \
+	  [ $$session -lt 4 ] || exit 1; \
+	done
 
 $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.spef: $(FLOW_BUILD)/final.odb ;
 

@@ -146,7 +146,7 @@ proc worst_setup {} {
   return [expr {min([sta::worst_slack_scene [sta::find_scene slow] max], [sta::worst_slack_scene [sta::find_scene fast] max])}]
 }
 proc hold_swaps {} {
-  global keep_ps aim_ps
+  global keep_ps aim_ps build_dir
   set count 0
   foreach corner {fast slow} {
     set ends {}
@@ -180,6 +180,9 @@ proc hold_swaps {} {
         }
         set master [[$best getMaster] getName]
         replace_cell [$best getName] [[rvt_twin $best] getName]
+        set log [open $build_dir/7_eco_hold_swaps.txt a]
+        puts $log "[$best getName]\t[[$best getMaster] getName]"
+        close $log
         incr count
         puts [format "eco: %s %s -> RVT, hold at %s %.1f -> %.1f ps at %s" [$best getName] $master \
           [get_full_name $end] $slack $best_slack $corner]
@@ -192,6 +195,22 @@ if {[lsearch -glob $left "hold*"] >= 0} {
   if {!$incremental} {
     global_route -start_incremental
     set incremental 1
+  }
+
+  # Take over the swaps of a session that crashed
+  # The timer can stop with signal 11 after some dozens of trial swaps (R20: after the 75th, at every thread count
+  # tried but two). Every kept swap is logged as it is made, and the make rule starts a new session, which applies
+  # the log first and goes on from there.
+  if {[file exists $build_dir/7_eco_hold_swaps.txt]} {
+    set stream [open $build_dir/7_eco_hold_swaps.txt]
+    set taken 0
+    foreach line [split [string trim [read $stream]] \n] {
+      lassign [split $line \t] name master
+      replace_cell $name $master
+      incr taken
+    }
+    close $stream
+    puts "eco: $taken hold swaps taken over from a crashed session"
   }
   puts "eco: [hold_swaps] cells swapped for their RVT twins"
 }

@@ -248,7 +248,11 @@ if {[catch {
     dict set pins $net [lsort $terms]
   }
   repair_timing -setup -setup_margin $aim_ps
-  repair_timing -hold -hold_margin $aim_ps
+
+  # Buffer only what the swaps left short
+  # With the swaps' aim of 10 ps, R20's repair added 168 cells that the locked placement could not take
+  # (DPL-0050), while one endpoint was 1.8 ps short at FF.
+  repair_timing -hold -hold_margin 2.0
 
   # Legalize only the new and resized cells
   # Every other cell is locked, so that placement and timing stay as extracted.

@@ -47,11 +47,12 @@ $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_2_droute.odb flow/finish.tcl $(FLOW_B
 
 # Repair what the extraction shows
 # A session that crashes in the hold swaps is followed by a new one that takes over its swap log (flow/eco.tcl),
-# at most four sessions in all
+# and the fourth and last searches no more swaps
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/6_final.odb flow/eco.tcl flow/eco_apply.tcl $(FLOW_BACKEND)
 	rm -f $(FLOW_BUILD)/7_eco_hold_swaps.txt
 	for session in 1 2 3 4; do \
-	  $(OPENROAD) -log $(FLOW_LOGS)/7_eco_$$session.log flow/eco.tcl && break; \
+	  FLOW_ECO_HOLD_SEARCH=$$([ $$session -lt 4 ] && echo 1 || echo 0) \
+	    $(OPENROAD) -log $(FLOW_LOGS)/7_eco_$$session.log flow/eco.tcl && break; \
 	  echo "eco: session $$session stopped"; \
 	  [ $$session -lt 4 ] || exit 1; \
 	done

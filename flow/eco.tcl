@@ -200,7 +200,7 @@ if {[lsearch -glob $left "hold*"] >= 0} {
   # Take over the swaps of a session that crashed
   # The timer can stop with signal 11 after some dozens of trial swaps (R20: after the 75th, at every thread count
   # tried but two). Every kept swap is logged as it is made, and the make rule starts a new session, which applies
-  # the log first and goes on from there.
+  # the log first and goes on from there. Its last session searches no more (FLOW_ECO_HOLD_SEARCH=0).
   if {[file exists $build_dir/7_eco_hold_swaps.txt]} {
     set stream [open $build_dir/7_eco_hold_swaps.txt]
     set taken 0
@@ -212,7 +212,11 @@ if {[lsearch -glob $left "hold*"] >= 0} {
     close $stream
     puts "eco: $taken hold swaps taken over from a crashed session"
   }
-  puts "eco: [hold_swaps] cells swapped for their RVT twins"
+  if {[info exists ::env(FLOW_ECO_HOLD_SEARCH)] && !$::env(FLOW_ECO_HOLD_SEARCH)} {
+    puts "eco: no further swap search in this session; step 2 buffers what is left"
+  } else {
+    puts "eco: [hold_swaps] cells swapped for their RVT twins"
+  }
 }
 
 # Check what the swaps left

@@ -325,8 +325,14 @@ Sign-off and its limits
   SIGNOFF PASS with ``--release``.
 * The worst hold is +5.74 ps at FF and the worst setup +11.7 ps at SS
   (R18), after six RVT and five SLVT swaps in the ECO.
-* The clock insertion delay, 587.8 ps at SS, is not reduced (the
-  specification, Insertion delay).
+* The clock insertion delay, 587.8 ps at SS, is not reduced in the
+  release (the specification, Insertion delay). The planned trunk
+  (``FLOW_CLOCK_TREE=trunk``) brought it to 342.3 ps at SS on global
+  routes in run R20, whose sign-off missed hold at FF by 1.76 ps on one
+  endpoint, so the release keeps the tree builder's tree. If a later
+  release takes the trunk, the mean arrival in the clock table above
+  drops by about 245 ps at SS, and your tree must be balanced to the new
+  figure.
 * Power and IR drop through the SRAMs rest on the typical-only macro model
   and are estimates, and so is SRAM timing, which carries a 10% derate in
   its place.

@@ -276,36 +276,49 @@ there at the 10 ns shift cycle, together with every other path (a superset
 of the shift). The flow's own constraints give those paths ten functional
 cycles for setup, which the shift mode's 10 ns covers.
 
-Before the tree is built, the clock gates are split by trunk tap
-(``flow/clock_trunk.tcl``, see `Clock trunk`_). The trunk serves the
-block from 24 tap regions: six columns, one up each pin channel between
-SRAMs and one up the central gap, each with two regions in its channel and
-two in the band above the SRAM row. No region reaches across a macro. A
-gate whose registers and child gates lie in more than one region gets a
-copy in each region that holds at least four of its sinks, placed at the
-centre of those sinks, with the same clock input, enable and test enable,
-so the function is unchanged. Sign-off's equivalence check proves clock
-gates as enables, so it covers the copies. Gates are split from the leaves
-up, so that a gate's sinks include the copies of the gates below it, and a
-nested gate's copy then sits in the same region as its parent's copy. The
-SRAM gates stay whole. Synthesis gives 322 gates, and the split adds 170
-copies. The scan chains are then stitched again by the gates and their
-copies (``flow/scan.py restitch``, see `Scan`_).
+Before the tree is built, each clock gate whose registers lie on both
+sides of an SRAM is split by side (``flow/clock_gates.tcl``): the
+registers in each pin channel, and those in the band above the SRAM row,
+get a copy of the gate of their own, placed among them, with the same
+clock input, enable and test enable. The function is therefore unchanged,
+and sign-off's equivalence check, which proves clock gates as enables,
+covers the copies. No gated net then reaches across a macro, so the tree
+builder's clusters and leaf buffers stay on their registers' side.
+Synthesis gives 322 gates, and the split adds 44 copies, each of its
+gate's size, because the tree builder puts a buffer tree under every gated
+net and a gate drives only the first buffers of it. The SRAM gates stay
+whole, since the clock-tree stage hangs them on the tree by hand for the
+SRAM lead (below). The scan chains are then stitched again by the gates
+and their copies (``flow/scan.py restitch``, see `Scan`_). The reason is
+in the record of run R17. In R14's flow every clock pin over 50 ps at TT
+was driven from the far side of an SRAM, by a tree or padding buffer that
+the tree builder had placed between registers on both sides of a macro,
+and the router took those leaves over or around the macro.
 
-Release 1.2's flow, which the option ``FLOW_CLOCK_TREE=builder`` still
-gives, splits a gate only where its registers lie on both sides of an SRAM
-(``flow/clock_gates.tcl``, 44 copies) and lets the tree builder build the
-whole tree. The record of run R17 gives the reason for that split. In
-R14's flow every clock pin over 50 ps at TT was driven from the far side
-of an SRAM, by a tree or padding buffer that the tree builder had placed
-between registers on both sides of a macro, and the router took those
-leaves over or around the macro.
+The clock-tree stage (``flow/cts.tcl``) builds the tree from a
+``BUFx12_ASAP7_75t_L`` root with ``BUFx4``, ``BUFx8`` and ``BUFx12``
+buffers, with clock wires estimated on M5, where the trunk runs. Its sink
+clusters hold at most 16 sinks within 20 um, about an SRAM's width, and the
+upper half of its levels route with the tree builder's non-default rule.
+This is the flow of release 1.2 and the default (``FLOW_CLOCK_TREE=builder``).
+The planned trunk below (``FLOW_CLOCK_TREE=trunk``) replaces it, and is
+not the default, because its release run R20 missed hold at FF by
+1.76 ps on one endpoint (see the record of run R20).
 
 Clock trunk
 ~~~~~~~~~~~
 
-The clock-tree stage (``flow/cts.tcl`` with ``flow/clock_trunk.tcl``)
-builds the tree by script, with no tree builder.
+With ``FLOW_CLOCK_TREE=trunk`` the gates are split by trunk tap instead of
+by side. The trunk serves the block from 24 tap regions: six columns, one
+up each pin channel between SRAMs and one up the central gap, each with two
+regions in its channel and two in the band above the SRAM row, so no region
+reaches across a macro. A gate whose registers and child gates lie in more
+than one region gets a copy in each region that holds at least four of its
+sinks, at the centre of those sinks, from the leaves up, so that a nested
+gate's copy sits in the same region as its parent's copy (170 copies of
+322 gates). The clock-tree stage (``flow/cts.tcl`` with
+``flow/clock_trunk.tcl``) then builds the whole tree by script, with no
+tree builder.
 
 ========== =========================== =========================================
 Level      Cell                        Placed at, and what it drives
@@ -353,20 +366,20 @@ hung above a column, since the branch and spine nets run the width of the
 block. The remaining padding is the port balance's delay cells in front of
 early port registers (see below).
 
-The flow then does three things to the tree.
+Whichever tree is built, the flow then does three things to it.
 
 * Each SRAM gate is upsized to ``ICGx4_ASAP7_75t_L``, because an ``ICGx1``
   drives the macro's 25 fF clock pin with a slow edge.
 * Each SRAM clock must lead the register mean by 45 ps at FF, because the
   macro's inputs need 50 ps of hold and 8 ps of uncertainty, which a
   flop's own clock to output covers only in part. A gate that lags is hung
-  one level higher, up to its column net.
+  one level higher (with the trunk, no higher than its column net).
 * Slow clock edges are sharpened, and the port registers are balanced by
   moving whole gated groups, on placement estimates and again on global
   routes (``flow/port_clock.tcl``), because sign-off holds them within
   47.05 ps of the mean clock arrival (see `Port budgets`_).
 
-The stage writes every gate, with its depth, its loads, the registers below
+With the trunk, the stage writes every gate, with its depth, its loads, the registers below
 it, its cell, the clock arrival at its clock pin at SS and FF and the setup
 slack of its enable, to ``reports/4_cts.clock_gates.txt``. The gates at
 depth 0 see the earliest clock, and their enable slack is the one to watch
@@ -407,11 +420,12 @@ parasitics. Splitting gates into small local groups under the tree
 builder (R17, trials B and E) cut the mean to 530 ps on global routes but
 raised the idle power over its limit.
 
-The trunk gets closer. At the tree stage of R20's trial T7 the mean is
-348.0 ps at SS (261.3 to 431.1 ps), with no tree-builder padding, because
-the trunk's stages cost more than the 30 ps assumed above (see `Clock
-trunk`_), and the deepest nests are not all hung higher. The routed
-figures are in the integration notes.
+The trunk gets closer. In run R20 the mean is 342.3 ps at SS on global
+routes (255.3 to 420.9 ps), with no tree-builder padding. It stays above
+the derived 300 ps because each trunk stage costs 35 to 60 ps at SS rather
+than 30 ps (see `Clock trunk`_), and because the deepest nests are hung
+higher only where their column net can take them. The routed figures of
+R20 are in its record.
 
 Scan
 ~~~~

@@ -79,4 +79,18 @@ R19   0820069   gate strengthened +4.5 ps    not read    +10.0 ps SS, 0         
                 balance, to
                 global route
                 (side folder)
+R20T  d099efa   clock trunk:      +1.9 ps    not read    +22.6 ps SS, 0         not   25,564 (T10, r20_clock_trunk.rst
+      to        eleven trials to  (T10,                  +10.0 ps FF            run   tree stage)
+      8a384d5   the tree stage,   global                 (T10)
+                T7 and T10 to     route)
+                global route
+                (side folders)
+R20   8a384d5,  make signoff,     +21.2 ps   0           +15.7 ps SS, 0         not   not read     r20_clock_trunk.rst
+      c41e379   clock trunk       (detailed              -1.76 ps FF            run
+                (clean checkout;  route)                 (sign-off,
+                ECO crashed and                          1 endpoint)
+                resumed; FAIL on
+                hold at FF;
+                stopped after
+                the slack check)
 ===== ========= ================= ========== =========== ============ ========= ===== ============ =========================

@@ -47,13 +47,17 @@ cut the insertion delay by about 90 ps but broke the idle power limit.
 
 Open in release 1.2:
 
-- The clock insertion delay is not reduced: 587.8 ps at SS (R14: 569.1),
-  against about 320 ps that the outline needs (the specification,
-  Insertion delay). Shortening it without more clock gates needs the
-  tree builder's buffer pair under each gated net gone, which the flow
-  does not do.
-- SRAM read capture takes 1,021 hold buffers (R14: 1,628), and its
-  registers were not moved onto their macro's early branch.
+- The clock insertion delay is not reduced in the release: 587.8 ps at SS
+  (R14: 569.1), against about 300 ps that the outline needs (the
+  specification, Insertion delay). The trunk (R20, above) reaches
+  342.3 ps but is not released.
+- SRAM read capture takes 1,021 hold buffers (R14: 1,628). With the
+  trunk it takes none, but hanging the capture registers on their macro's
+  branch (`FLOW_TRUNK_CAPTURE=macro`) left hold misses of up to 72 ps at FF
+  after repair (R20, trial T5), so they stay on their own branch.
+- The ECO's RVT hold swap search can stop with signal 11 in OpenROAD's
+  timer (R20). A crashed session is followed by one that takes its swap log
+  over, but that has not yet carried a run to sign-off.
 - The placement estimate of the tree stage was not corrected at its
   cause; the first global route loses 64 ps of setup (R14's flow: 273 ps),
   which the global-route repair recovers.
@@ -75,8 +79,52 @@ Closed in R18:
 - own checks: floorplan, four-state reset run, gated flops, Vt mix, scan
   shift through all eight chains, power by load.
 
+The specification now describes the block's operand isolation (the
+specification, Operand isolation), and the integration notes split
+release 1.2's power by unit at each load (Power by unit,
+`scripts/power_by_unit.py`, from R18's build and activity).
+
 Release 1.1 (commit 36667b1, run R14) was SIGNOFF OPEN on the clock pin
 slew, and release 1.0 (commit b590cbc, run R13) SIGNOFF FAIL on hold.
+
+## Clock trunk (run R20), not released
+
+The flow can now build the clock tree as a planned trunk instead of with
+the tree builder (`FLOW_CLOCK_TREE=trunk`, `flow/clock_trunk.tcl`; the
+specification, Clock trunk and Insertion delay): a root buffer at the
+clock port, a spine up the central gap, three branch and six column
+buffers along the lower band row, taps of at most 12 loads, clock gates
+split by tap and sized to their loads, one leaf buffer level under every
+gate, and deep nests hung one stage higher. Run R20
+(`runs/r20_clock_trunk.rst`) took it through `make signoff` from a clean
+clone. The default flow stays release 1.2's, because R20 missed hold at
+FF by 1.76 ps on one endpoint after its ECO's hold swap search had
+crashed.
+
+![Placed clock tree of R20](runs/clock_tree.png)
+
+The clock tree of R20 after its tree stage, drawn by `make clock-picture`
+(`flow/clock_tree_dump.py`, `flow/clock_picture.py`): the trunk in red,
+clock gates in orange, leaf, stage and branch buffers in blue, and the
+registers as grey dots.
+
+What the trunk gave, against R18 (R20 at global route unless marked):
+
+| Figure | R18 (routed) | R20 | Target |
+|---|---|---|---|
+| mean insertion delay at SS | 587.8 ps | 342.3 ps | at most 400 ps |
+| mean padding a register at SS | 236.2 ps | 0.9 ps (port balance only) | at most 80 ps |
+| hold buffers, all classes | 3,922 | 2,670 | at most 2,500 |
+| hold buffers, SRAM read capture | 1,021 | 0 | at most 200 |
+| standard-cell power at TT, full load | 32.902 mW | 28.985 mW on the tree-stage estimate of trial T7 (R18's own tree stage: 32.787 mW) | at most 31.4 mW |
+| idle and two-channel shares | 11.2%, 42.1% | 8.3%, 37.6% (T7, same estimate) | at most 14% and 55% |
+| first global route's setup drop at SS | 64.1 ps | 40.0 ps | corrected at its cause |
+| hold at FF, routed | +5.74 ps | -1.76 ps on one endpoint (sign-off) | 0 |
+
+Clock network power at TT and the logic cell count were not read for R20,
+since its sign-off was stopped after the slack check. Clock pins over 60 ps
+at TT on the global-route estimates: one (77.0 ps), against R18's none on
+routed parasitics; R20's sign-off did not reach its clock check.
 
 ## Targets and results
 
@@ -131,6 +179,7 @@ platform at `$FLOW_HOME/platforms/asap7`. Python checks run on
 | `make routed-picture` | the picture of the routed layout, from the final GDS |
 | `make views` | hand-off views: LEF, Liberty per corner, netlist, SPEF, SDC |
 | `make signoff` | everything from a clean checkout to GDS and views, then `signoff run --record` and the own checks; 212 minutes at eight threads in R18 (with other runs beside it), 31.7 GB at its peak (detailed routing) |
+| `make clock-picture` | the picture of the placed clock tree (trunk, taps, gates, leaf buffers), for a trunk build (`FLOW_CLOCK_TREE=trunk`) |
 | `make clock-detail` | clock pins over 50 ps at TT, hold buffers by class and insertion delay by part, after the tree, at global route and on the final database |
 | `make own-checks` | floorplan (utilization, aspect ratio, pin sides, scan chains), four-state reset run, gated flops, Vt mix, scan shift, power by load |
 | `make cases` | regenerates the bench's case files from the reference model |

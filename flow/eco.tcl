@@ -8,8 +8,10 @@ report_corners 7_1_eco_found
 
 # Write the final views of the database in memory
 # The database and DEF go out ahead of the extraction, which drops the router's patches.
-# LVT and SLVT fillers: the filler placer matches each gap's threshold implant to its neighbours
-set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+# LVT, SLVT and RVT fillers: the filler placer matches each gap's threshold implant to its neighbours, and the
+# hold swaps bring RVT cells (R20: DPL-0050, no fillers found for RVTN, after step 2's buffers)
+set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+  FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 proc write_final {} {
   global build_dir fillers tap_cell platform_dir
   write_db $build_dir/final.odb

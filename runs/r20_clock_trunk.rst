@@ -228,4 +228,25 @@ The clocks, DRC and the own checks did not run on it. Commit d38a38d makes
 step 2 buffer to a 2 ps margin only. Resumed in the same clone, all four
 ECO sessions then stopped in the swap search, the last two before any new
 swap. Commit 78a308e keeps the fourth session from searching, so that it
-applies the log and leaves the rest to step 2.
+applies the log and leaves the rest to step 2. Resumed once more, the
+first three sessions stopped again, the fourth applied 104 swaps, and step
+2 added three cells, routed them clean and then stopped in the filler
+placement (``[ERROR DPL-0050] No fillers found for RVTN``): the ECO's
+filler list holds LVT and SLVT fillers only, and the swaps had brought RVT
+cells. The swaps alone were applied, which left the same -1.8 ps at FF.
+That was the cause of the first DPL-0050 as well. The commit that follows
+this record adds the RVT fillers to the list. That change has not been
+run, since there was no time left for another ECO, sign-off and release
+run.
+
+What is left for the trunk to be released:
+
+* the ECO with the RVT fillers, run from R20's routed database through
+  ``make signoff`` (hold at FF -1.76 ps on one endpoint before it);
+* sign-off's clock check, DRC and the own checks on the trunk, which R20
+  did not reach: one clock pin is over 60 ps at TT on global-route
+  estimates (77.0 ps on a centre column net of 20 loads);
+* hold buffers, 2,670 at global route against 2,500, and the routed
+  power, clock network power and cell count, which were not read;
+* the timer's crash in the hold swap search, which the session takeover
+  works round but does not remove.

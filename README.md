@@ -57,7 +57,9 @@ Open in release 1.2:
   after repair (R20, trial T5), so they stay on their own branch.
 - The ECO's RVT hold swap search can stop with signal 11 in OpenROAD's
   timer (R20). A crashed session is followed by one that takes its swap log
-  over, but that has not yet carried a run to sign-off.
+  over, and the last session only applies the log. The ECO's filler list
+  now holds the RVT fillers that its buffer repair needs after RVT swaps.
+  Neither change has carried a run through sign-off yet.
 - The placement estimate of the tree stage was not corrected at its
   cause; the first global route loses 64 ps of setup (R14's flow: 273 ps),
   which the global-route repair recovers.
@@ -98,8 +100,11 @@ split by tap and sized to their loads, one leaf buffer level under every
 gate, and deep nests hung one stage higher. Run R20
 (`runs/r20_clock_trunk.rst`) took it through `make signoff` from a clean
 clone. The default flow stays release 1.2's, because R20 missed hold at
-FF by 1.76 ps on one endpoint after its ECO's hold swap search had
-crashed.
+FF by 1.76 ps on one endpoint: its ECO's hold swap search crashed in the
+timer, and the buffer repair that follows stopped in the filler placement,
+whose list lacked the RVT fillers that the swaps need. The filler list is
+mended but not yet run, and sign-off's clock check, DRC and the own checks
+were not reached on the trunk.
 
 ![Placed clock tree of R20](runs/clock_tree.png)
 

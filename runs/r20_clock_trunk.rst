@@ -191,6 +191,17 @@ detailed route, 31 min       0 violations, 22.8 GB peak; setup +21.2 ps,
 ECO                          stopped with signal 11 in the hold swap search
 ============================ ================================================
 
+The tree stage built the trunk as planned: a ``BUFx24`` root at the port,
+a ``BUFx24`` spine buffer, three ``BUFx24`` branch and six ``BUFx24``
+column buffers, 55 taps, 109 branch buffers under gates, 34 stage buffers
+and 1,199 leaf buffers, with the gates sized to their loads (331
+``ICGx3``, 153 ``ICGx4``, 8 ``ICGx8DC``), four late nests hung on their
+column and no tree-builder delay buffer. Its gate report
+(``reports/4_cts.clock_gates.txt``) gives the enable slack at SS of the
+188 gates at depth 0, which see the earliest clock: the worst is +9.3 ps
+(a copy of ``u_cascade.u_port_gate``), then +14.7 ps
+(``u_pkt_rx.u_port_gate``), on placement estimates.
+
 At global route, where the flow's clock detail reads the routes' estimates,
 the mean insertion delay is 342.3 ps at SS (255.3 to 420.9 ps), 211.3 ps
 at FF, with 0.9 ps of port-balance padding a register on average and no

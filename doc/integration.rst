@@ -327,9 +327,10 @@ Sign-off and its limits
   (R18), after six RVT and five SLVT swaps in the ECO.
 * The clock insertion delay, 587.8 ps at SS, is not reduced in the
   release (the specification, Insertion delay). The planned trunk
-  (``FLOW_CLOCK_TREE=trunk``) brought it to 342.3 ps at SS on global
-  routes in run R20, whose sign-off missed hold at FF by 1.76 ps on one
-  endpoint, so the release keeps the tree builder's tree. If a later
+  (``FLOW_CLOCK_TREE=trunk``) brought it to 325.0 ps at SS, with 6.29 mW
+  of clock power, in run R20, whose sign-off failed DRC and routing on the
+  trunk's own non-default rule, so the release keeps the tree builder's
+  tree. If a later
   release takes the trunk, the mean arrival in the clock table above
   drops by about 245 ps at SS, and your tree must be balanced to the new
   figure.

@@ -302,8 +302,8 @@ clusters hold at most 16 sinks within 20 um, about an SRAM's width, and the
 upper half of its levels route with the tree builder's non-default rule.
 This is the flow of release 1.2 and the default (``FLOW_CLOCK_TREE=builder``).
 The planned trunk below (``FLOW_CLOCK_TREE=trunk``) replaces it, and is
-not the default, because its release run R20 missed hold at FF by
-1.76 ps on one endpoint (see the record of run R20).
+not the default, because its release run R20 failed DRC and routing on
+the trunk's own rule of double width (see the record of run R20).
 
 Clock trunk
 ~~~~~~~~~~~
@@ -351,7 +351,9 @@ Each trunk stage thus costs about 35 to 60 ps at SS, more than the 30 ps
 of a ``BUFx12`` stage on 60 um of M5 that the derivation below assumes.
 
 The root, spine, branch and column nets route with a rule of double width
-and spacing on M4 to M7. Every register is reached through exactly one leaf
+and spacing on M4 to M7. That width is an even multiple of the minimum,
+which M4.W.3 and M5.W.3 forbid (R20), so the rule must change to spacing
+only, or to three times the width, before the trunk can be released. Every register is reached through exactly one leaf
 buffer, and a register that shares a net with a nested gate goes through
 one more buffer, the stage buffer, which stands in for the gate that its
 neighbours pass. Balance then comes from where each nest is driven. After
@@ -420,12 +422,11 @@ parasitics. Splitting gates into small local groups under the tree
 builder (R17, trials B and E) cut the mean to 530 ps on global routes but
 raised the idle power over its limit.
 
-The trunk gets closer. In run R20 the mean is 342.3 ps at SS on global
-routes (255.3 to 420.9 ps), with no tree-builder padding. It stays above
+The trunk gets closer. In run R20 the mean is 325.0 ps at SS on routed
+parasitics (234.4 to 408.2 ps), with no tree-builder padding. It stays above
 the derived 300 ps because each trunk stage costs 35 to 60 ps at SS rather
 than 30 ps (see `Clock trunk`_), and because the deepest nests are hung
-higher only where their column net can take them. The routed figures of
-R20 are in its record.
+higher only where their column net can take them.
 
 Scan
 ~~~~

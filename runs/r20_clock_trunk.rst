@@ -245,19 +245,84 @@ first three sessions stopped again, the fourth applied 104 swaps, and step
 placement (``[ERROR DPL-0050] No fillers found for RVTN``): the ECO's
 filler list holds LVT and SLVT fillers only, and the swaps had brought RVT
 cells. The swaps alone were applied, which left the same -1.8 ps at FF.
-That was the cause of the first DPL-0050 as well. The commit that follows
-this record adds the RVT fillers to the list. That change has not been
-run, since there was no time left for another ECO, sign-off and release
-run.
+That was the cause of the first DPL-0050 as well. Commit b7a0489 adds the
+RVT fillers to the list.
+
+Final verdict
+-------------
+
+Commit 35118dc is 587926a with the trunk as the default again and the ECO
+fillers of b7a0489, and differs from 78a308e in no flow file but
+``flow/eco.tcl``. The clone was checked out at 35118dc and ``make
+signoff`` resumed there, so only the ECO and what follows it ran again. The
+fourth ECO session applied 104 swaps and step 2 added three hold buffers,
+routed them with no violation and placed the RVT fillers: hold at FF
++2.2 ps, setup +21.1 ps at SS. Sign-off then gave **SIGNOFF FAIL**, with
+25 checks passing and two failing:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 5 items passed, 1200 s
+           fail rule/M4.W.3: 32 of 'M4 vertical width may not be an even integer multiple of its minimum width' at (121.04, 128.84) in gladstone_icu, (121.14, 128.84) in gladstone_icu, (129.64, 118.72) in gladstone_icu and 29 more; stock blocks have none
+           fail rule/M5.W.3: 4 of 'M5 horizontal width may not be an even integer multiple of its minimum width' at (108.25, 27.11) in gladstone_icu, (108.25, 27.35) in gladstone_icu, (166.48, 107.75) in gladstone_icu and 1 more; stock blocks have none
+   FAIL  routing      5 of 6 items passed, 1488 s
+           fail rules/Metal_Spacing/M4: 2 in build/signoff/full/routing/violations.txt: _061815_ and clock_trunk_column4_out at 215.919 88.002 um, beat_apply and clock_trunk_column3_out at 149.319 121.878 um
+   SIGNOFF FAIL gladstone_icu (not signed off): 25 passed; failed: routing, drc; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Both come from the trunk's own non-default rule. Its double width is an
+even multiple of the minimum width, which M4.W.3 and M5.W.3 forbid, and
+sign-off holds nets with a rule to the LEF's spacing, which two data wires
+beside column nets break. The tree builder's rule (``-apply_ndr half``)
+widens the spacing only. The mend is a rule of spacing only, or of three
+times the width, for the trunk nets; it was not run. Slack, clocks,
+electrical, power, IR drop, LVS, equivalence, the bench and mutants all
+passed. ``--release`` was not run, and the own checks ran after the
+verdict (``make signoff`` runs them; their figures are not in this
+record).
+
+=========================================== ============ ============ ==========
+Figure (sign-off's report)                  R18          R20          Target
+=========================================== ============ ============ ==========
+mean clock arrival SS / TT / FF             587.8 /      325.0 /      at most
+                                            435.7 /      249.7 /      400 at SS
+                                            349.9 ps     206.5 ps
+clock network power at TT, full load        9.76 mW      6.29 mW      8.3 mW
+clock skew                                  202.7 ps     173.8 ps
+clock pin slew at TT, worst                 39.8 ps      26.3 ps      60 ps
+setup at SS, TT, FF                         +11.7,       +21.1,       0
+                                            +161.8,      +155.6,
+                                            +221.1 ps    +212.6 ps
+hold at SS, TT, FF                          +11.1,       +25.9,       0
+                                            +15.1,       +14.6,
+                                            +5.74 ps     +2.15 ps
+port registers' clock spread (*)            122.9 ps     90.6 ps
+placed cells                                89,539       87,425       fewer
+cell area                                   11,723 um2   11,372 um2
+sign-off power at TT                        55.7 mW      52.0 mW
+IR drop                                     0.90%        0.82%        3%
+=========================================== ============ ============ ==========
+
+(*) The report's ``port_skew_ns``, the spread of the port registers'
+arrivals. The clocks check, which holds each port register within
+47.05 ps of the mean, passed in both runs.
+
+The flow's own clock detail on the final database
+(``flow/clock_detail.tcl``) reads a mean of 325.0 ps at SS (234.4 to
+408.2 ps) with 0.9 ps of port-balance padding a register and no other
+padding, and 2,673 hold buffers (functional 1,834, port 511, scan shift
+325, SRAM input 3, SRAM read capture none). It counts gate clock pins too:
+five are over 60 ps at TT (worst 82.9 ps), the SRAM gates that the lead
+hung on column 4 and two copies of the cascade's root gate hung on columns
+2 and 3. Sign-off's clock check times register and macro clock pins only.
 
 What is left for the trunk to be released:
 
-* the ECO with the RVT fillers, run from R20's routed database through
-  ``make signoff`` (hold at FF -1.76 ps on one endpoint before it);
-* sign-off's clock check, DRC and the own checks on the trunk, which R20
-  did not reach: one clock pin is over 60 ps at TT on global-route
-  estimates (77.0 ps on a centre column net of 20 loads);
-* hold buffers, 2,670 at global route against 2,500, and the routed
-  power, clock network power and cell count, which were not read;
+* the trunk's rule: spacing only, or three times the width, so that DRC
+  and routing pass;
+* five gate clock pins over 60 ps at TT on column nets, which sign-off does
+  not count but the flow's own report does;
+* hold buffers, 2,673 against 2,500;
+* the standard-cell power on routed parasitics, which this record does not
+  give;
 * the timer's crash in the hold swap search, which the session takeover
   works round but does not remove.

@@ -85,12 +85,13 @@ R20T  d099efa   clock trunk:      +1.9 ps    not read    +22.6 ps SS, 0         
                 T7 and T10 to     route)
                 global route
                 (side folders)
-R20   8a384d5,  make signoff,     +21.2 ps   0           +15.7 ps SS, 0         not   not read     r20_clock_trunk.rst
-      c41e379   clock trunk       (detailed              -1.76 ps FF            run
-                (clean checkout;  route)                 (sign-off,
-                ECO crashed and                          1 endpoint)
-                resumed; FAIL on
-                hold at FF;
-                stopped after
-                the slack check)
+R20   8a384d5,  make signoff,     +21.1 ps   0           +25.9 ps SS, 0         36    not read     r20_clock_trunk.rst
+      c41e379,  clock trunk                              +2.15 ps FF
+      35118dc   (clean checkout;
+                ECO resumed
+                twice; FAIL:
+                DRC 36 width,
+                routing 2
+                spacing, on the
+                trunk's rule)
 ===== ========= ================= ========== =========== ============ ========= ===== ============ =========================

@@ -50,7 +50,7 @@ Open in release 1.2:
 - The clock insertion delay is not reduced in the release: 587.8 ps at SS
   (R14: 569.1), against about 300 ps that the outline needs (the
   specification, Insertion delay). The trunk (R20, above) reaches
-  342.3 ps but is not released.
+  325.0 ps and 6.29 mW of clock power but fails DRC on its own rule.
 - SRAM read capture takes 1,021 hold buffers (R14: 1,628). With the
   trunk it takes none, but hanging the capture registers on their macro's
   branch (`FLOW_TRUNK_CAPTURE=macro`) left hold misses of up to 72 ps at FF
@@ -59,7 +59,7 @@ Open in release 1.2:
   timer (R20). A crashed session is followed by one that takes its swap log
   over, and the last session only applies the log. The ECO's filler list
   now holds the RVT fillers that its buffer repair needs after RVT swaps.
-  Neither change has carried a run through sign-off yet.
+  Both carried R20's ECO to +2.15 ps of hold at FF.
 - The placement estimate of the tree stage was not corrected at its
   cause; the first global route loses 64 ps of setup (R14's flow: 273 ps),
   which the global-route repair recovers.
@@ -91,20 +91,21 @@ slew, and release 1.0 (commit b590cbc, run R13) SIGNOFF FAIL on hold.
 
 ## Clock trunk (run R20), not released
 
-The flow can now build the clock tree as a planned trunk instead of with
-the tree builder (`FLOW_CLOCK_TREE=trunk`, `flow/clock_trunk.tcl`; the
+The flow can build the clock tree as a planned trunk instead of with the
+tree builder (`FLOW_CLOCK_TREE=trunk`, `flow/clock_trunk.tcl`; the
 specification, Clock trunk and Insertion delay): a root buffer at the
 clock port, a spine up the central gap, three branch and six column
 buffers along the lower band row, taps of at most 12 loads, clock gates
 split by tap and sized to their loads, one leaf buffer level under every
 gate, and deep nests hung one stage higher. Run R20
 (`runs/r20_clock_trunk.rst`) took it through `make signoff` from a clean
-clone. The default flow stays release 1.2's, because R20 missed hold at
-FF by 1.76 ps on one endpoint: its ECO's hold swap search crashed in the
-timer, and the buffer repair that follows stopped in the filler placement,
-whose list lacked the RVT fillers that the swaps need. The filler list is
-mended but not yet run, and sign-off's clock check, DRC and the own checks
-were not reached on the trunk.
+clone, resumed twice at the ECO (commit 35118dc at the end). Its verdict is
+**SIGNOFF FAIL** on DRC and routing only (25 checks passed): the trunk's
+own non-default rule of double width breaks M4.W.3 and M5.W.3 (36
+markers), and two data wires sit at the LEF spacing beside trunk nets.
+Slack, clocks, electrical, power, IR drop, LVS and the bench passed. The
+default flow therefore stays release 1.2's, and release 1.2 stays the
+release. The mend, a rule of spacing only or of triple width, was not run.
 
 ![Placed clock tree of R20](runs/clock_tree.png)
 
@@ -113,23 +114,27 @@ The clock tree of R20 after its tree stage, drawn by `make clock-picture`
 clock gates in orange, leaf, stage and branch buffers in blue, and the
 registers as grey dots.
 
-What the trunk gave, against R18 (R20 at global route unless marked):
+R20 against R18, on routed parasitics:
 
-| Figure | R18 (routed) | R20 | Target |
+| Figure | R18 | R20 | Target |
 |---|---|---|---|
-| mean insertion delay at SS | 587.8 ps | 342.3 ps | at most 400 ps |
+| sign-off | PASS (release 1.2) | FAIL: DRC (36 width markers), routing (2 spacing) | PASS |
+| clock network power at TT, full load (sign-off) | 9.76 mW | 6.29 mW | at most 8.3 mW |
+| mean insertion delay at SS (sign-off) | 587.8 ps | 325.0 ps | at most 400 ps |
 | mean padding a register at SS | 236.2 ps | 0.9 ps (port balance only) | at most 80 ps |
-| hold buffers, all classes | 3,922 | 2,670 | at most 2,500 |
+| hold buffers, all classes | 3,922 | 2,673 | at most 2,500 |
 | hold buffers, SRAM read capture | 1,021 | 0 | at most 200 |
-| standard-cell power at TT, full load | 32.902 mW | 28.985 mW on the tree-stage estimate of trial T7 (R18's own tree stage: 32.787 mW) | at most 31.4 mW |
-| idle and two-channel shares | 11.2%, 42.1% | 8.3%, 37.6% (T7, same estimate) | at most 14% and 55% |
+| placed cells | 89,539 | 87,425 | fewer than R18 |
+| clock pin slew at TT (sign-off) | 39.8 ps | 26.3 ps | at most 60 ps |
+| setup at SS, TT, FF | +11.7, +161.8, +221.1 ps | +21.1, +155.6, +212.6 ps | 0 |
+| hold at SS, TT, FF | +11.1, +15.1, +5.74 ps | +25.9, +14.6, +2.15 ps | 0 |
+| sign-off power at TT | 55.7 mW | 52.0 mW | none |
+| standard-cell power at TT, full load | 32.902 mW | not in the record (28.985 mW on trial T7's tree-stage estimate, against 32.787 mW for R18's tree stage) | at most 31.4 mW |
+| idle and two-channel shares | 11.2%, 42.1% | not in the record (T7 estimate: 8.3%, 37.6%) | at most 14% and 55% |
 | first global route's setup drop at SS | 64.1 ps | 40.0 ps | corrected at its cause |
-| hold at FF, routed | +5.74 ps | -1.76 ps on one endpoint (sign-off) | 0 |
 
-Clock network power at TT and the logic cell count were not read for R20,
-since its sign-off was stopped after the slack check. Clock pins over 60 ps
-at TT on the global-route estimates: one (77.0 ps), against R18's none on
-routed parasitics; R20's sign-off did not reach its clock check.
+The flow's own clock report, which counts gate clock pins too, finds five
+over 60 ps at TT in R20 (worst 82.9 ps), on the column nets.
 
 ## Targets and results
 

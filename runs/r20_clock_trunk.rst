@@ -315,6 +315,12 @@ five are over 60 ps at TT (worst 82.9 ps), the SRAM gates that the lead
 hung on column 4 and two copies of the cascade's root gate hung on columns
 2 and 3. Sign-off's clock check times register and macro clock pins only.
 
+A ``make routed-picture`` pointed at the clone's build from the work tree
+rebuilt the clone's balance stage for 15 minutes, since the work tree's
+flow files were newer, before a time-out stopped it. It overwrote the
+clone's ``logs/5_0_balance.log`` but no database, and R20's routed picture
+was not drawn; ``runs/routed.png`` stays R18's.
+
 What is left for the trunk to be released:
 
 * the trunk's rule: spacing only, or three times the width, so that DRC

@@ -99,7 +99,8 @@ buffers along the lower band row, taps of at most 12 loads, clock gates
 split by tap and sized to their loads, one leaf buffer level under every
 gate, and deep nests hung one stage higher. Run R20
 (`runs/r20_clock_trunk.rst`) took it through `make signoff` from a clean
-clone, resumed twice at the ECO (commit 35118dc at the end). Its verdict is
+clone, resumed four times at the ECO as the ECO was mended (commit
+35118dc at the end). Its verdict is
 **SIGNOFF FAIL** on DRC and routing only (25 checks passed): the trunk's
 own non-default rule of double width breaks M4.W.3 and M5.W.3 (36
 markers), and two data wires sit at the LEF spacing beside trunk nets.

@@ -276,9 +276,10 @@ beside column nets break. The tree builder's rule (``-apply_ndr half``)
 widens the spacing only. The mend is a rule of spacing only, or of three
 times the width, for the trunk nets; it was not run. Slack, clocks,
 electrical, power, IR drop, LVS, equivalence, the bench and mutants all
-passed. ``--release`` was not run, and the own checks ran after the
-verdict (``make signoff`` runs them; their figures are not in this
-record).
+passed. ``--release`` was not run. Of the own checks that ``make
+signoff`` runs after the verdict, the power by load gave 29.304 mW at full
+load (R18: 32.902 mW), 11.066 mW (37.8%) for two channels and 2.421 mW
+(8.3%) at idle, on routed parasitics; the others were not read.
 
 =========================================== ============ ============ ==========
 Figure (sign-off's report)                  R18          R20          Target
@@ -328,7 +329,5 @@ What is left for the trunk to be released:
 * five gate clock pins over 60 ps at TT on column nets, which sign-off does
   not count but the flow's own report does;
 * hold buffers, 2,673 against 2,500;
-* the standard-cell power on routed parasitics, which this record does not
-  give;
 * the timer's crash in the hold swap search, which the session takeover
   works round but does not remove.

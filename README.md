@@ -130,8 +130,8 @@ R20 against R18, on routed parasitics:
 | setup at SS, TT, FF | +11.7, +161.8, +221.1 ps | +21.1, +155.6, +212.6 ps | 0 |
 | hold at SS, TT, FF | +11.1, +15.1, +5.74 ps | +25.9, +14.6, +2.15 ps | 0 |
 | sign-off power at TT | 55.7 mW | 52.0 mW | none |
-| standard-cell power at TT, full load | 32.902 mW | not in the record (28.985 mW on trial T7's tree-stage estimate, against 32.787 mW for R18's tree stage) | at most 31.4 mW |
-| idle and two-channel shares | 11.2%, 42.1% | not in the record (T7 estimate: 8.3%, 37.6%) | at most 14% and 55% |
+| standard-cell power at TT, full load (`scripts/power_by_load.py`) | 32.902 mW | 29.304 mW | at most 31.4 mW |
+| idle and two-channel shares | 11.2%, 42.1% | 8.3%, 37.8% | at most 14% and 55% |
 | first global route's setup drop at SS | 64.1 ps | 40.0 ps | corrected at its cause |
 
 The flow's own clock report, which counts gate clock pins too, finds five

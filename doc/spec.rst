@@ -295,15 +295,13 @@ was driven from the far side of an SRAM, by a tree or padding buffer that
 the tree builder had placed between registers on both sides of a macro,
 and the router took those leaves over or around the macro.
 
-The clock-tree stage (``flow/cts.tcl``) builds the tree from a
-``BUFx12_ASAP7_75t_L`` root with ``BUFx4``, ``BUFx8`` and ``BUFx12``
-buffers, with clock wires estimated on M5, where the trunk runs. Its sink
-clusters hold at most 16 sinks within 20 um, about an SRAM's width, and the
-upper half of its levels route with the tree builder's non-default rule.
-This is the flow of release 1.2 and the default (``FLOW_CLOCK_TREE=builder``).
-The planned trunk below (``FLOW_CLOCK_TREE=trunk``) replaces it, and is
-not the default, because its release run R20 failed DRC and routing on
-the trunk's own rule of double width (see the record of run R20).
+In the flow of release 1.2 (``FLOW_CLOCK_TREE=builder``) the clock-tree
+stage (``flow/cts.tcl``) builds the tree from a ``BUFx12_ASAP7_75t_L``
+root with ``BUFx4``, ``BUFx8`` and ``BUFx12`` buffers, with clock wires
+estimated on M5, where the trunk runs. Its sink clusters hold at most 16
+sinks within 20 um, about an SRAM's width, and the upper half of its
+levels route with the tree builder's non-default rule. From release 1.3
+the default is the planned trunk below (``FLOW_CLOCK_TREE=trunk``).
 
 Clock trunk
 ~~~~~~~~~~~
@@ -330,14 +328,20 @@ spine      ``BUFx24_ASAP7_75t_L``      the lower band row, midway between the
                                        away
 branches   three ``BUFx24``            west, centre and east, each at the middle
                                        of its columns
-columns    six ``BUFx24``              each column on the lower band row, with
-                                       its taps up to 85 um up or down
+columns    two ``BUFx24`` a column     the upper one on the lower band row for
+                                       the taps over the SRAM row, the lower
+                                       one 2 um above the SRAM row, at the
+                                       mouth of the pin channel, for the taps
+                                       in the channel
+leads      ``BUFx12f``                 beside at most four late loads within
+                                       20 um, on the branch net
 taps       ``BUFx12f`` or ``BUFx8``    the centre of at most 12 loads within
                                        30 um, in one tap region
 gates      ``ICGx3`` to ``ICGx8DC``    sized to the loads left on their nets
 fans       ``BUFx12f``                 one for each group of loads under a gate
                                        with more than 12 loads or loads wider
-                                       than 40 um
+                                       than 40 um, and one under every top gate
+                                       of registers alone
 stage      ``BUFx8``                   the leaf buffers of registers that share
                                        a net with gates
 leaves     ``BUFx4`` or ``BUFx8``      at most 16 registers within 20 um
@@ -350,23 +354,46 @@ buffers at 166 to 189 ps and the taps at 215 to 265 ps (median 230 ps).
 Each trunk stage thus costs about 35 to 60 ps at SS, more than the 30 ps
 of a ``BUFx12`` stage on 60 um of M5 that the derivation below assumes.
 
-The root, spine, branch and column nets route with a rule of double width
-and spacing on M4 to M7. That width is an even multiple of the minimum,
-which M4.W.3 and M5.W.3 forbid (R20), so the rule must change to spacing
-only, or to three times the width, before the trunk can be released. Every register is reached through exactly one leaf
-buffer, and a register that shares a net with a nested gate goes through
-one more buffer, the stage buffer, which stands in for the gate that its
-neighbours pass. Balance then comes from where each nest is driven. After
-the leaves, a tap load whose registers arrive more than 20 ps after the
-mean at SS, or whose port registers arrive more than 30 ps after it, is
-hung on its column net, one stage nearer the root, the latest first, at
-most eight on a column net and only within 60 um of its column buffer.
-Deeper nests need this, single gates do not. A column net with many or far
-loads gives them slow edges (trial T7 of run R20 hung 18 loads on one
-column, and two of them saw 114 ps at TT at global route), and nothing is
-hung above a column, since the branch and spine nets run the width of the
-block. The remaining padding is the port balance's delay cells in front of
-early port registers (see below).
+The root, spine, branch and column nets route with a non-default rule
+(``clock_trunk``) of twice the spacing at the minimum width on M4 to M7.
+Run R20 gave them twice the width as well, which the deck forbids: M4.W.3
+and M5.W.3 reject a width that is an even multiple of the minimum (36
+markers in R20). Three times the minimum (72 nm) is no way out, because
+the LEF's width table on M4 and M5 allows only 24 nm, 120 nm and wider
+steps, and 120 nm would need 72 nm of spacing to every neighbour. The
+trunk therefore keeps the minimum width and takes its margin as spacing,
+which lowers its coupling to the data wires beside it.
+
+Each column is driven by two buffers. R20 drove each column from one
+buffer on the lower band row, and the column nets ran about 160 um, from
+the taps deep in the pin channel to those high in the band, to as many as
+20 loads; the loads at their ends saw edges of up to 83 ps at TT. The
+lower buffer stands at the mouth of the pin channel and the upper one on
+the band row, so each half net spans about half of that.
+
+Every register is reached through exactly one leaf buffer, and a register
+that shares a net with a nested gate goes through one more buffer, the
+stage buffer, which stands in for the gate that its neighbours pass. A top
+gate (driven by a tap) whose loads are registers alone drives them through
+a fan buffer too, unless it clocks port registers. Without it, those
+registers are clocked two cells, about 35 ps at FF, ahead of the registers
+of a nest, whose root gate drives a fan and a child gate. The pipelines of
+the map, the detector, the cascade and the tracker alternate between the
+two kinds of stage, and in R20 the pairs of a single-gate launch and a
+nested capture carried 1,278 of the 1,834 functional hold buffers. Gates
+of port registers keep their place in the port window.
+
+Balance then comes from where each nest is driven. After the leaves, a
+tap load whose registers arrive more than 20 ps after the mean at SS, or
+whose port registers arrive more than 30 ps after it, is hung one stage
+nearer the root, the latest first, at most eight for each column half and
+only within 60 um of its column buffer. It hangs on a lead buffer, which
+the branch net drives beside the column buffer and which drives at most
+four such loads within 20 um. R20 hung them on the column net itself, and
+its long wire gave them the slow edges above. Nothing is hung on the
+branch or spine nets themselves, since they run the width of the block.
+The remaining padding is the port balance's delay cells in front of early
+port registers (see below).
 
 Whichever tree is built, the flow then does three things to it.
 
@@ -375,7 +402,7 @@ Whichever tree is built, the flow then does three things to it.
 * Each SRAM clock must lead the register mean by 45 ps at FF, because the
   macro's inputs need 50 ps of hold and 8 ps of uncertainty, which a
   flop's own clock to output covers only in part. A gate that lags is hung
-  one level higher (with the trunk, no higher than its column net).
+  one level higher (with the trunk, no higher than its column or lead net).
 * Slow clock edges are sharpened, and the port registers are balanced by
   moving whole gated groups, on placement estimates and again on global
   routes (``flow/port_clock.tcl``), because sign-off holds them within
@@ -648,7 +675,7 @@ ECO, step 1         ``repair_timing -setup`` 10 ps                    extraction
 ECO, step 1         RVT swaps on the data    10 ps hold, setup kept   extraction
                     paths of hold endpoints  at 10 ps or where it was
                     under 5 ps
-ECO, step 2         ``repair_timing -setup`` 10 ps setup, 10 ps hold  extraction
+ECO, step 2         ``repair_timing -setup`` 10 ps setup, 2 ps hold   extraction
                     and ``-hold``
 =================== ======================== ======================== ==================
 
@@ -669,6 +696,10 @@ same outline and pins and is slower, so every wire stays as routed. It
 keeps the swap that gains the endpoint most, if the worst setup slack of
 either corner stays at 10 ps or where it was, and goes on until the
 endpoint has 10 ps. Clock-tree cells and registers are never swapped.
+The search reads a path's cells as soon as it has found the path, because
+every later timer query starts by deleting the path ends of the last
+search; R20's search read a path end across such a query and stopped with
+signal 11 at a point that moved with the thread count.
 On R13's routed database, swaps of eight hold buffers and one inverter took
 the worst hold at FF from -2.2 ps to +5.6 ps while setup at SS stayed at
 +10.2 ps, so step 2 was not needed (the ECO stage run on R13's

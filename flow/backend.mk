@@ -46,16 +46,8 @@ $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_2_droute.odb flow/finish.tcl $(FLOW_B
 	$(OPENROAD) -log $(FLOW_LOGS)/6_final.log flow/finish.tcl
 
 # Repair what the extraction shows
-# A session that crashes in the hold swaps is followed by a new one that takes over its swap log (flow/eco.tcl),
-# and the fourth and last searches no more swaps
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/6_final.odb flow/eco.tcl flow/eco_apply.tcl $(FLOW_BACKEND)
-	rm -f $(FLOW_BUILD)/7_eco_hold_swaps.txt
-	for session in 1 2 3 4; do \
-	  FLOW_ECO_HOLD_SEARCH=$$([ $$session -lt 4 ] && echo 1 || echo 0) \
-	    $(OPENROAD) -log $(FLOW_LOGS)/7_eco_$$session.log flow/eco.tcl && break; \
-	  echo "eco: session $$session stopped"; \
-	  [ $$session -lt 4 ] || exit 1; \
-	done
+	$(OPENROAD) -log $(FLOW_LOGS)/7_eco.log flow/eco.tcl
 
 $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.spef: $(FLOW_BUILD)/final.odb ;
 
@@ -92,20 +84,27 @@ $(FLOW_VIEWS)/$(FLOW_TOP).lef: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef 
 FLOW_PICTURE_DB ?= $(FLOW_BUILD)/3_place_detail.odb
 FLOW_PICTURE_TITLE ?= commit $(shell git rev-parse --short HEAD)
 
-picture: $(FLOW_PICTURE_DB) flow/placement_dump.py flow/picture.py
+# The pictures draw from an existing build and build no stage, so their databases are no prerequisites
+# (a picture target that named one rebuilt a clone's balance stage for 15 minutes, R20)
+flow_built = test -f $(1) || { echo "$(1) is not built: the pictures draw from an existing build"; exit 1; }
+
+picture: flow/placement_dump.py flow/picture.py
+	$(call flow_built,$(FLOW_PICTURE_DB))
 	$(OPENROAD_PYTHON) flow/placement_dump.py $(FLOW_PICTURE_DB) $(FLOW_REPORTS)/placement.txt
 	$(FLOW_KLAYOUT_PYTHON) flow/picture.py $(FLOW_REPORTS)/placement.txt $(FLOW_REPORTS)/placement.png \
 	  --width 1400 --title "$(FLOW_PICTURE_TITLE)"
 
 # Picture of the routed layout, from the final GDS, with the SRAM macros and the units' register regions marked
-routed-picture: $(FLOW_BUILD)/final.gds flow/layout_picture.py
+routed-picture: flow/layout_picture.py
+	$(call flow_built,$(FLOW_BUILD)/final.gds)
 	$(FLOW_KLAYOUT_PYTHON) flow/layout_picture.py $(FLOW_BUILD)/final.gds $(FLOW_REPORTS)/routed.png \
 	  --width 1400 --title "$(FLOW_PICTURE_TITLE)"
 
 # Picture of the clock tree (trunk, clock gates and leaf buffers over the SRAMs), titled with the run
 FLOW_CLOCK_PICTURE_DB ?= $(FLOW_BUILD)/4_cts.odb
 
-clock-picture: $(FLOW_CLOCK_PICTURE_DB) flow/clock_tree_dump.py flow/clock_picture.py
+clock-picture: flow/clock_tree_dump.py flow/clock_picture.py
+	$(call flow_built,$(FLOW_CLOCK_PICTURE_DB))
 	$(OPENROAD_PYTHON) flow/clock_tree_dump.py $(FLOW_CLOCK_PICTURE_DB) $(FLOW_REPORTS)/clock_tree.txt
 	$(FLOW_KLAYOUT_PYTHON) flow/clock_picture.py $(FLOW_REPORTS)/clock_tree.txt $(FLOW_REPORTS)/clock_tree.png \
 	  --width 1400 --title "$(FLOW_PICTURE_TITLE)"

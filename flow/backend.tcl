@@ -14,9 +14,9 @@ if {$clock_leaves ni {off move}} { utl::error FLW 47 "FLOW_CLOCK_LEAVES is $cloc
 set clock_gates [expr {[info exists ::env(FLOW_CLOCK_GATES)] ? $::env(FLOW_CLOCK_GATES) : "split"}]
 if {$clock_gates ni {off split tap}} { utl::error FLW 48 "FLOW_CLOCK_GATES is $clock_gates, not off, split or tap" }
 
-# How the clock-tree stage builds the tree above the gates: by the tree builder (builder, the flow of release 1.2
-# and the default) or as a planned trunk with taps (trunk, flow/clock_trunk.tcl, run R20)
-set clock_tree [expr {[info exists ::env(FLOW_CLOCK_TREE)] ? $::env(FLOW_CLOCK_TREE) : "builder"}]
+# How the clock-tree stage builds the tree: as a planned trunk with taps (trunk, flow/clock_trunk.tcl, the default
+# from release 1.3) or by the tree builder (builder, the flow of release 1.2)
+set clock_tree [expr {[info exists ::env(FLOW_CLOCK_TREE)] ? $::env(FLOW_CLOCK_TREE) : "trunk"}]
 if {$clock_tree ni {builder trunk}} { utl::error FLW 50 "FLOW_CLOCK_TREE is $clock_tree, not builder or trunk" }
 
 # Typical views, for clock slew and the hand-off

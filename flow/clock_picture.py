@@ -20,6 +20,7 @@ CELLS = {
     "spine": ("trunk_marker", 14),
     "branch": ("trunk_marker", 12),
     "column": ("trunk_marker", 11),
+    "lead": ("tap_marker", 10),
     "tap": ("tap_marker", 8),
     "gate": ("gate_marker", 6),
     "stage": ("leaf_marker", 3),
@@ -63,7 +64,7 @@ WIRES = {"gate": "gate_wire", "port_gate": "port_wire", "stage": "leaf_wire", "l
 # Pick a wire's layer: trunk nets by their driver, the others by their load
 # A wire to an SRAM's clock pin takes the layer of the wires into its driver.
 def wire_layer(driver, load):
-    if driver == "column":
+    if driver in ("column", "lead"):
         return "column_wire"
     if driver in TRUNK or driver == "port":
         return "trunk_wire"
@@ -177,7 +178,8 @@ LEGEND = [
     ("port", 16, None, "clock port clk"),
     ("trunk_marker", 14, "trunk_wire",
      f"root, spine, branches\n{counts['root']} + {counts['spine']} + {counts['branch']} buffers"),
-    ("trunk_marker", 11, "column_wire", f"columns, {counts['column']}\nclock_trunk_column<N>"),
+    ("trunk_marker", 11, "column_wire", f"column halves, {counts['column']}\nclock_trunk_column<N>_*"),
+    ("tap_marker", 10, "column_wire", f"lead buffers, {counts['lead']}\nclock_trunk_lead*"),
     ("tap_marker", 8, "column_wire", f"taps, {counts['tap']}\nclock_trunk_tap*"),
     ("gate_marker", 6, "gate_wire", f"clock gates, {counts['gate']}\nICG* cells"),
     ("leaf_marker", 4, "leaf_wire",

@@ -33,6 +33,7 @@ KINDS = [
     ("spine", r"clock_trunk_spine$"),
     ("branch", r"clock_trunk_branch_"),
     ("column", r"clock_trunk_column\d"),
+    ("lead", r"clock_trunk_lead\d"),
     ("tap", r"clock_trunk_tap\d"),
     ("stage", r"clock_trunk_stage\d"),
     ("leaf", r"clock_trunk_leaf\d"),

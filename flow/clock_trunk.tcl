@@ -198,10 +198,10 @@ proc trunk_buffer {name master x y input} {
 # Build the trunk
 # The root buffer stands at the clock port and drives a spine up the central gap to the lower band row. There
 # the spine buffer drives a branch buffer for the columns west of the port, one for those east of it and one for
-# the centre, each branch buffer drives the column buffers of its side along that row, and each column buffer
-# drives the taps of its column. Every sink on the clock port's net moves to the tap region of its point, where it hangs on a tap
-# buffer of its own group: at most tap_sinks sinks within tap_span_um, so that the gates' clock pins see sharp
-# edges.
+# the centre, each branch buffer drives the column buffers of its side, and each column buffer drives the taps of
+# its half of a column. Every sink on the clock port's net moves to the tap region of its point, where it hangs on
+# a tap buffer of its own group: at most tap_sinks sinks within tap_span_um, so that the gates' clock pins see
+# sharp edges.
 proc build_clock_trunk {{tap_sinks 12} {tap_span_um 30.0}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -246,17 +246,24 @@ proc build_clock_trunk {{tap_sinks 12} {tap_span_um 30.0}} {
   }
 
   # Columns and taps
+  # Each column has two buffers on its branch net: the upper one beside the branch drives the taps over the SRAM
+  # row, and the lower one at the channel's mouth drives the taps in the pin channel. A single column net of
+  # about 160 um to 20 loads gave its loads edges of up to 83 ps at TT (R20).
+  set top [dict get $outline top]
   set taps 0
   set moved 0
   for {set column 0} {$column < [llength $columns]} {incr column} {
-    set column_net ""
+    set column_nets {}
     for {set row 0} {$row < 4} {incr row} {
       set tap [list $column $row]
       if {![dict exists $sinks $tap]} continue
-      if {$column_net eq ""} {
-        set column_net [trunk_buffer clock_trunk_column$column BUFx24_ASAP7_75t_L [lindex $columns $column] \
-          $spine_y [dict get $branch_nets $column]]
+      set half [expr {$row < 2 ? "lower" : "upper"}]
+      if {![dict exists $column_nets $half]} {
+        set y [expr {$half eq "lower" ? $top + 2.0 : $spine_y}]
+        dict set column_nets $half [trunk_buffer clock_trunk_column${column}_$half BUFx24_ASAP7_75t_L \
+          [lindex $columns $column] $y [dict get $branch_nets $column]]
       }
+      set column_net [dict get $column_nets $half]
       set loads [lmap term [dict get $sinks $tap] { list $term {*}[gate_pin_xy $term] }]
       set number 0
       foreach group [trunk_groups $loads $tap_sinks $tap_span_um] {
@@ -274,8 +281,10 @@ proc build_clock_trunk {{tap_sinks 12} {tap_span_um 30.0}} {
       }
     }
   }
-  # Route the trunk at double width and spacing
-  create_ndr -name clock_trunk -spacing {M4:M7 *2} -width {M4:M7 *2}
+  # Route the trunk at double spacing and the minimum width
+  # The deck forbids a width of an even multiple of the minimum on M4 and M5 (M4.W.3, M5.W.3), and the LEF's width
+  # table allows no width between the minimum and five times it, so the trunk keeps the minimum width (R20).
+  create_ndr -name clock_trunk -spacing {M4:M7 *2}
   foreach inst [$block getInsts] {
     if {[regexp {^clock_trunk_(root|spine|branch_|column)} [$inst getName]]} {
       assign_ndr -ndr clock_trunk -net [[[$inst findITerm Y] getNet] getName]
@@ -295,6 +304,8 @@ proc build_clock_trunk {{tap_sinks 12} {tap_span_um 30.0}} {
 # buffers, one for each group. Gates are sized to the loads that remain on their nets.
 proc trunk_leaves {{leaf_sinks 16} {leaf_span_um 20.0} {load_count 12} {load_span_um 40.0}} {
   set block [ord::get_db_block]
+  set ports {}
+  foreach pin [port_registers] { dict set ports [sta::sta_to_db_inst [$pin instance]] 1 }
   set nets {}
   foreach inst [$block getInsts] {
     if {[trunk_is_gate $inst]} {
@@ -307,6 +318,7 @@ proc trunk_leaves {{leaf_sinks 16} {leaf_span_um 20.0} {load_count 12} {load_spa
   set leaves 0
   set pads 0
   set branches 0
+  set padded 0
   foreach entry $nets {
     lassign $entry net gate
     set registers {}
@@ -341,8 +353,20 @@ proc trunk_leaves {{leaf_sinks 16} {leaf_span_um 20.0} {load_count 12} {load_spa
       }
       incr leaves
     }
+    # Give a top gate of registers alone a branch buffer as well
+    # Its registers would otherwise be clocked two cells (about 35 ps at FF) ahead of those under a nest, whose
+    # root gate drives a branch buffer and a child gate, and the pipelines that alternate between the two kinds
+    # took most of R20's functional hold buffers. Gates with port registers keep their place in the port window.
+    set pad 0
+    if {$gate ne "" && !$gates && [llength $registers] && [trunk_gate_depth $gate] == 0} {
+      set pad 1
+      foreach register $registers {
+        if {[dict exists $ports [[lindex $register 0] getInst]]} { set pad 0 }
+      }
+      incr padded $pad
+    }
     set loads [lmap term [trunk_loads $net] { list $term {*}[gate_pin_xy $term] }]
-    if {$gate ne "" && [llength [trunk_groups $loads $load_count $load_span_um]] > 1} {
+    if {$gate ne "" && ($pad || [llength [trunk_groups $loads $load_count $load_span_um]] > 1)} {
       foreach group [trunk_groups $loads $load_count $load_span_um] {
         lassign [trunk_centre $group] x y
         set branch [trunk_buffer "clock_trunk_fan[incr ::trunk_count]" BUFx12f_ASAP7_75t_L $x $y $net]
@@ -361,7 +385,8 @@ proc trunk_leaves {{leaf_sinks 16} {leaf_span_um 20.0} {load_count 12} {load_spa
     }
   }
   puts "clock trunk: $leaves leaf buffers, $pads stage buffers in front of registers beside gates,\
-    $branches branch buffers under gates with more than $load_count loads or wider than $load_span_um um"
+    $branches branch buffers under gates with more than $load_count loads or wider than $load_span_um um\
+    or with registers alone at the top ($padded gates)"
 }
 
 # Register clock pins below a clock load, as sta pins
@@ -381,11 +406,10 @@ proc trunk_registers_below {term} {
 
 # Hang late nests higher up the trunk
 # A load on a tap whose registers arrive later than the mean at SS by more than late_ps, or whose port registers
-# arrive later than port_ps, moves to the column net in front of its tap buffer, one stage nearer the root. Nests
+# arrive later than port_ps, moves one stage nearer the root, to a lead buffer on the branch net beside it. Nests
 # with three gate levels need this; single gates do not. The latest loads go first, at most column_loads of them
-# on a column net and only those within reach_um of the column buffer, since a column net with many or far
-# loads gives them slow edges (run R20's trials). Nothing is hung higher than a column net, since the branch and
-# spine nets run the width of the block.
+# for a column half and only those within reach_um of its column buffer, since each lead buffer lengthens the
+# branch net. Nothing is hung on the branch or spine nets themselves, since they run the width of the block.
 proc trunk_balance {{late_ps 20.0} {port_ps 30.0} {column_loads 8} {reach_um 60.0}} {
   set ports {}
   foreach pin [port_registers] { dict set ports [get_full_name $pin] 1 }
@@ -417,14 +441,32 @@ proc trunk_balance {{late_ps 20.0} {port_ps 30.0} {column_loads 8} {reach_um 60.
   set on_column {}
   foreach candidate [lsort -real -decreasing -index 0 $candidates] {
     lassign $candidate score term upper
-    if {[dict exists $on_column $upper] && [dict get $on_column $upper] >= $column_loads} continue
-    dict incr on_column $upper
-    $term disconnect
-    $term connect $upper
+    if {[dict exists $on_column $upper] && [llength [dict get $on_column $upper]] >= $column_loads} continue
+    lassign [gate_pin_xy $term] x y
+    dict lappend on_column $upper [list $term $x $y]
     incr moved
   }
-  puts [format "clock trunk: mean arrival %.1f ps at SS, %d of %d tap loads hung on their column (%d late)" \
-    $mean $moved $loads [llength $candidates]]
+
+  # Hang the late loads on lead buffers beside them
+  # A lead buffer stands beside a group of late loads and is driven by the branch net, as the column buffer is,
+  # so that the loads keep the column's lead but not the slow edge of its 100 um net (R20: up to 83 ps at TT).
+  set leads 0
+  dict for {upper sinks} $on_column {
+    set column [[$upper getFirstOutput] getInst]
+    set branch_net [[$column findITerm A] getNet]
+    foreach group [trunk_groups $sinks 4 20.0] {
+      lassign [trunk_centre $group] x y
+      set lead [trunk_buffer "[string map {column lead} [$column getName]]_[incr leads]" BUFx12f_ASAP7_75t_L \
+        $x $y $branch_net]
+      foreach sink $group {
+        set term [lindex $sink 0]
+        $term disconnect
+        $term connect $lead
+      }
+    }
+  }
+  puts [format "clock trunk: mean arrival %.1f ps at SS, %d of %d tap loads hung on %d lead buffers (%d late)" \
+    $mean $moved $loads $leads [llength $candidates]]
 
   # Remove trunk buffers left without loads
   set removed 0
@@ -437,6 +479,15 @@ proc trunk_balance {{late_ps 20.0} {port_ps 30.0} {column_loads 8} {reach_um 60.
     incr removed
   }
   puts "clock trunk: $removed trunk buffers left without loads removed"
+
+  # Count the trunk as it stays, by the names that the clock picture reads
+  set counts [dict create root 0 spine 0 branch 0 column 0 lead 0 tap 0 fan 0 stage 0 leaf 0]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^clock_trunk_(root|spine|branch|column|lead|tap|fan|stage|leaf)} [$inst getName] -> kind]} {
+      dict incr counts $kind
+    }
+  }
+  puts "clock trunk: [join [lmap {kind count} $counts { format "%d %s" $count $kind }] {, }] buffers after the balance"
 }
 
 # Hang each SRAM's capture gates beside its macro gate

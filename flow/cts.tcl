@@ -139,7 +139,7 @@ while {1} {
     if {$driver eq "NULL"} continue
     set buffer [$driver getInst]
     if {![string match BUF* [[$buffer getMaster] getName]]} continue
-    if {[regexp {^clock_trunk_(root|spine|branch_|column)} [$buffer getName]]} continue
+    if {[regexp {^clock_trunk_(root|spine|branch_|column|lead)} [$buffer getName]]} continue
     $gate_clock disconnect
     $gate_clock connect [[$buffer findITerm A] getNet]
     if {[llength [$net getITerms]] == 1} {

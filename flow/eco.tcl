@@ -150,6 +150,7 @@ proc worst_setup {} {
 proc hold_swaps {} {
   global keep_ps aim_ps build_dir
   set count 0
+  set log [open $build_dir/7_eco_hold_swaps.txt w]
   foreach corner {fast slow} {
     set ends {}
     foreach path_end [find_timing_paths -path_delay min -scenes $corner -group_path_count 1000 \
@@ -158,13 +159,18 @@ proc hold_swaps {} {
     }
     foreach end $ends {
       while {1} {
+        # Read the path before any other timer query
+        # Every timer query, worst_setup included, starts by deleting the path ends of the last
+        # find_timing_paths, so a path end kept across one points at freed memory (R20: signal 11 in
+        # Path::vertex, at a point of the search that moved with the thread count).
         set path_end [lindex [find_timing_paths -path_delay min -scenes $corner -to $end] 0]
         set slack [sta::time_sta_ui [$path_end slack]]
         if {$slack >= $aim_ps} break
+        set cells [data_path_cells $path_end]
         set floor [expr {min([sta::time_sta_ui [worst_setup]], $aim_ps)}]
         set best ""
         set best_slack $slack
-        foreach inst [data_path_cells $path_end] {
+        foreach inst $cells {
           set twin [rvt_twin $inst]
           if {$twin eq ""} continue
           set master [[$inst getMaster] getName]
@@ -182,15 +188,14 @@ proc hold_swaps {} {
         }
         set master [[$best getMaster] getName]
         replace_cell [$best getName] [[rvt_twin $best] getName]
-        set log [open $build_dir/7_eco_hold_swaps.txt a]
         puts $log "[$best getName]\t[[$best getMaster] getName]"
-        close $log
         incr count
         puts [format "eco: %s %s -> RVT, hold at %s %.1f -> %.1f ps at %s" [$best getName] $master \
           [get_full_name $end] $slack $best_slack $corner]
       }
     }
   }
+  close $log
   return $count
 }
 if {[lsearch -glob $left "hold*"] >= 0} {
@@ -198,27 +203,7 @@ if {[lsearch -glob $left "hold*"] >= 0} {
     global_route -start_incremental
     set incremental 1
   }
-
-  # Take over the swaps of a session that crashed
-  # The timer can stop with signal 11 after some dozens of trial swaps (R20: after the 75th, at every thread count
-  # tried but two). Every kept swap is logged as it is made, and the make rule starts a new session, which applies
-  # the log first and goes on from there. Its last session searches no more (FLOW_ECO_HOLD_SEARCH=0).
-  if {[file exists $build_dir/7_eco_hold_swaps.txt]} {
-    set stream [open $build_dir/7_eco_hold_swaps.txt]
-    set taken 0
-    foreach line [split [string trim [read $stream]] \n] {
-      lassign [split $line \t] name master
-      replace_cell $name $master
-      incr taken
-    }
-    close $stream
-    puts "eco: $taken hold swaps taken over from a crashed session"
-  }
-  if {[info exists ::env(FLOW_ECO_HOLD_SEARCH)] && !$::env(FLOW_ECO_HOLD_SEARCH)} {
-    puts "eco: no further swap search in this session; step 2 buffers what is left"
-  } else {
-    puts "eco: [hold_swaps] cells swapped for their RVT twins"
-  }
+  puts "eco: [hold_swaps] cells swapped for their RVT twins"
 }
 
 # Check what the swaps left

@@ -187,10 +187,10 @@ platform at `$FLOW_HOME/platforms/asap7`. Python checks run on
 | `make test` | the CI checks: model checks, unit tests, bench with coverage and mutants, flow through global placement with the floorplan check, early sign-off |
 | `make place` | synthesis, floorplan, power grid, scan, placement (about 13 minutes) |
 | `make gds` | clock tree, port-register balance on global routes, routing, finish, ECO and GDS |
-| `make routed-picture` | the picture of the routed layout, from the final GDS |
+| `make routed-picture` | the picture of the routed layout, from the final GDS; the picture targets draw from an existing build and fail if it is missing, and never build a stage |
 | `make views` | hand-off views: LEF, Liberty per corner, netlist, SPEF, SDC |
 | `make signoff` | everything from a clean checkout to GDS and views, then `signoff run --record` and the own checks; 212 minutes at eight threads in R18 (with other runs beside it), 31.7 GB at its peak (detailed routing) |
-| `make clock-picture` | the picture of the placed clock tree (trunk, taps, gates, leaf buffers), for a trunk build (`FLOW_CLOCK_TREE=trunk`) |
+| `make clock-picture` | the picture of the placed clock tree (trunk, taps, gates, leaf buffers), for a trunk build (`FLOW_CLOCK_TREE=trunk`, the default) |
 | `make clock-detail` | clock pins over 50 ps at TT, hold buffers by class and insertion delay by part, after the tree, at global route and on the final database |
 | `make own-checks` | floorplan (utilization, aspect ratio, pin sides, scan chains), four-state reset run, gated flops, Vt mix, scan shift, power by load |
 | `make cases` | regenerates the bench's case files from the reference model |

@@ -10,10 +10,11 @@ its supply on M9. Every port goes straight into or out of a register, and
 neither stream has backpressure. The streams themselves are specified in
 the interface document.
 
-Release 1.2 of the block is signed off, with the limits that `Sign-off and
+Release 1.3 of the block is signed off, with the limits that `Sign-off and
 its limits`_ lists. Each figure
-below names its run. R18 is the ``make signoff`` run from a clean checkout
-of commit 30fae38, which built release 1.2, R14 one of release 1.1 (commit
+below names its run. R21 is the ``make signoff`` run from a clean checkout
+of commit 14517ae, which is release 1.3, R18 one of commit 30fae38, which
+built release 1.2, R14 one of release 1.1 (commit
 36667b1), R13 one of release 1.0 (commit b590cbc),
 R11 an earlier one of commit e874459, and R07 one of commit 8e16018
 (``runs/``).
@@ -28,26 +29,29 @@ only). The jitter and skew that your clock brings to the block's pin must
 fit in that uncertainty. Scan shift uses the same pin at 100 MHz (10 ns).
 
 The block carries its own clock tree from ``clk`` to 10,152 clock pins
-(R07 to R18). Every port budget counts from the mean clock arrival at the block's
+(R07 to R21). Every port budget counts from the mean clock arrival at the block's
 registers, not from the pin. Treat ``clk`` as a sink with the mean
 insertion delay below, and balance your tree so that the chip registers
 that talk to the block see the edge when the block's registers see it on
-average. Sign-off holds the 183 port registers (R07 to R18) within
+average. Sign-off holds the 183 port registers (R07 to R21) within
 47.05 ps (5% of the period) of that mean at every corner.
 
 ====== ============== ===================== ======================== =======================
 Corner Conditions     Mean arrival at the   Earliest and latest      Port registers from
-                      registers (R18)       clock pin, rising (R18)  the mean, worst (R18)
+                      registers (R21)       clock pin, rising (R21)  the mean, worst (R21)
 ====== ============== ===================== ======================== =======================
-SS     0.63 V, 100 C  587.8 ps              463.7 to 694.4 ps        28.0 ps
-TT     0.70 V, 25 C   435.7 ps              348.3 to 520.1 ps        29.5 ps
-FF     0.77 V, 0 C    349.9 ps              282.0 to 420.5 ps        29.8 ps
+SS     0.63 V, 100 C  318.8 ps              207.4 to 391.9 ps        26.1 ps
+TT     0.70 V, 25 C   244.7 ps              160.5 to 298.1 ps        20.3 ps
+FF     0.77 V, 0 C    202.0 ps              133.4 to 246.8 ps        17.4 ps
 ====== ============== ===================== ======================== =======================
 
 The mean arrival is the sign-off command's ``clock_arrival_clk_func_*``
 figure, and the earliest and latest clock pins are the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk`` in the
-Liberty view of each corner. R14's tree put the mean at 569.1, 421.6 and
+Liberty view of each corner. The trunk of release 1.3 took the mean down
+by about 270 ps at SS from release 1.2's tree, which put it at 587.8,
+435.7 and 349.9 ps (R18), so a chip tree balanced to release 1.2 must be
+balanced again. R14's tree put the mean at 569.1, 421.6 and
 338.1 ps, with clock pins from 435.6 to 733.4 ps at SS. R07's tree, which did not yet balance the
 port registers by gated groups, put the mean at 571.6, 423.8 and 340.2 ps
 and left those registers up to 128.1 ps (SS) from it.
@@ -167,12 +171,12 @@ only.
 
 ============================ ============ =========== ======== =====================
 Load (bench run)             Standard     Share of    Limit    SRAM estimate
-                             cells (R18)  full load            (R18)
+                             cells (R21)  full load            (R21)
 ============================ ============ =========== ======== =====================
-full (``test=workload``)     32.902 mW    100%                 15.0 mW
-two of five channels         13.843 mW    42.1%       55%      8.5 mW
+full (``test=workload``)     29.359 mW    100%                 15.0 mW
+two of five channels         11.160 mW    38.0%       55%      8.5 mW
 (``test=partial``)
-idle, packet path alive      3.680 mW     11.2%       14%      5.9 mW
+idle, packet path alive      2.520 mW     8.6%        14%      5.9 mW
 (``test=idle``)
 ============================ ============ =========== ======== =====================
 
@@ -180,20 +184,20 @@ The SRAM figures are estimates from the typical-only model and are not in
 the shares. The workload is taken at full access, ten macros at 1.5 mW
 each. The other loads are scaled by the share of cycles in which the
 macros' ``ce_in`` is high against the workload's (22.5% for the workload,
-12.7% for two channels and 8.8% at idle, in R18). At idle those accesses are the
+12.7% for two channels and 8.8% at idle, in R21). At idle those accesses are the
 map clear after reset, so a longer idle period would lower that figure.
 The macro's own Liberty model gives 7.798, 4.959 and 3.806 mW for the three
 loads (R07), which is also an estimate.
 
-The sign-off command's own figure for R18 is 55.7 mW on ``test=workload``
-in ``func`` at TT (R14: 55.6 mW), of which 9.76 mW is the clock network
-(9.63 mW in a clean run of R14's flow). It holds 32.9 mW of standard cells and 22.8 mW of
+The sign-off command's own figure for R21 is 52.1 mW on ``test=workload``
+in ``func`` at TT (R18: 55.7 mW), of which 6.35 mW is the clock network
+(R18: 9.76 mW, with release 1.2's tree). It holds 29.3 mW of standard cells and 22.8 mW of
 macros, which is the 7.8 mW of the macro's Liberty model and the 15.0 mW
 that the limits add at 1.5 mW per macro, and the command marks it an
 estimate for that reason.
 
 The block's share of the static IR drop is 3% per rail, with 1.5 mW per
-SRAM. R18 measured 0.90% (6.28 mV) on ``VDD`` and 0.87% (6.12 mV) on
+SRAM. R21 measured 0.82% (5.76 mV) on ``VDD`` and 0.80% (5.59 mV) on
 ``VSS``, with ideal supplies at the M9 straps. Your grid's drop up to those
 straps adds to the block's, so keep 3% of your budget for the block.
 
@@ -207,10 +211,10 @@ may run nothing over the block on those layers.
 Power by unit
 ~~~~~~~~~~~~~
 
-The table splits the standard-cell power above by unit, at TT on R18's
+The table splits the standard-cell power above by unit, at TT on R21's
 routed netlist with the same activity files (full load ``test=workload``,
 two channels ``test=partial`` with channels 0 and 3 up, idle
-``test=idle``). ``scripts/power_by_unit.py`` made it from R18's build. It
+``test=idle``). ``scripts/power_by_unit.py`` made it from R21's build. It
 reports the power of every cell with the same OpenROAD power script as
 ``scripts/power_by_load.py`` and gives each cell to the top-level instance
 that holds it in the RTL. Cells that synthesis named are traced through
@@ -222,55 +226,56 @@ macros are not in the table, as above.
 
 ============================ ================== ========== ============ ========= ========
 Unit (instance)              Module             Full       Two channels Idle      Share of
-                                                (R18)      (R18)        (R18)     full
+                                                (R21)      (R21)        (R21)     full
 ============================ ================== ========== ============ ========= ========
-``u_cascade``                icu_notch_cascade  14.366 mW  3.671 mW     0.080 mW  43.7%
-``u_power_lane``             icu_power_lane     0.463 mW   0.223 mW     0.063 mW  1.4%
-``u_detector``               icu_detector       1.336 mW   0.612 mW     0.035 mW  4.1%
-``u_map_0``                  icu_map_ctrl       0.300 mW   0.282 mW     0.051 mW  0.9%
-``u_map_1``                  icu_map_ctrl       0.289 mW   0.045 mW     0.050 mW  0.9%
-``u_map_2``                  icu_map_ctrl       0.290 mW   0.045 mW     0.050 mW  0.9%
-``u_map_3``                  icu_map_ctrl       0.371 mW   0.359 mW     0.053 mW  1.1%
-``u_map_4``                  icu_map_ctrl       0.302 mW   0.042 mW     0.045 mW  0.9%
-``g_tracker[0].u_tracker``   icu_peak_tracker   0.201 mW   0.134 mW     0.005 mW  0.6%
-``g_tracker[1].u_tracker``   icu_peak_tracker   0.205 mW   0.076 mW     0.005 mW  0.6%
-``g_tracker[2].u_tracker``   icu_peak_tracker   0.201 mW   0.075 mW     0.005 mW  0.6%
-``g_tracker[3].u_tracker``   icu_peak_tracker   0.201 mW   0.138 mW     0.005 mW  0.6%
-``g_tracker[4].u_tracker``   icu_peak_tracker   0.194 mW   0.076 mW     0.005 mW  0.6%
-``u_tracker_gate``           icu_clock_gate     0.003 mW   0.003 mW     0.000 mW  0.0%
-``u_rotator``                icu_rotator        0.040 mW   0.023 mW     0.010 mW  0.1%
-``u_pkt_rx``                 icu_pkt_rx         0.583 mW   0.294 mW     0.194 mW  1.8%
-``u_regfile``                icu_regfile        0.269 mW   0.132 mW     0.104 mW  0.8%
-``u_ers_tx``                 icu_ers_tx         0.338 mW   0.167 mW     0.110 mW  1.0%
+``u_cascade``                icu_notch_cascade  14.674 mW  3.838 mW     0.084 mW  50.0%
+``u_power_lane``             icu_power_lane     0.475 mW   0.231 mW     0.066 mW  1.6%
+``u_detector``               icu_detector       1.416 mW   0.659 mW     0.037 mW  4.8%
+``u_map_0``                  icu_map_ctrl       0.323 mW   0.306 mW     0.055 mW  1.1%
+``u_map_1``                  icu_map_ctrl       0.303 mW   0.045 mW     0.051 mW  1.0%
+``u_map_2``                  icu_map_ctrl       0.311 mW   0.047 mW     0.053 mW  1.1%
+``u_map_3``                  icu_map_ctrl       0.410 mW   0.400 mW     0.059 mW  1.4%
+``u_map_4``                  icu_map_ctrl       0.333 mW   0.046 mW     0.050 mW  1.1%
+``g_tracker[0].u_tracker``   icu_peak_tracker   0.203 mW   0.136 mW     0.005 mW  0.7%
+``g_tracker[1].u_tracker``   icu_peak_tracker   0.209 mW   0.078 mW     0.005 mW  0.7%
+``g_tracker[2].u_tracker``   icu_peak_tracker   0.206 mW   0.078 mW     0.005 mW  0.7%
+``g_tracker[3].u_tracker``   icu_peak_tracker   0.207 mW   0.144 mW     0.005 mW  0.7%
+``g_tracker[4].u_tracker``   icu_peak_tracker   0.198 mW   0.077 mW     0.005 mW  0.7%
+``u_tracker_gate``           icu_clock_gate     0.032 mW   0.032 mW     0.002 mW  0.1%
+``u_rotator``                icu_rotator        0.044 mW   0.026 mW     0.014 mW  0.1%
+``u_pkt_rx``                 icu_pkt_rx         0.598 mW   0.304 mW     0.202 mW  2.0%
+``u_regfile``                icu_regfile        0.273 mW   0.136 mW     0.109 mW  0.9%
+``u_ers_tx``                 icu_ers_tx         0.344 mW   0.173 mW     0.116 mW  1.2%
 top-level logic              gladstone_icu      0.007 mW   0.007 mW     0.004 mW  0.0%
-clock tree, ungated                             2.185 mW   2.185 mW     2.185 mW  6.6%
-clock tree, behind gates                        7.160 mW   3.818 mW     0.365 mW  21.8%
-hold buffers                                    0.416 mW   0.202 mW     0.059 mW  1.3%
-other flow cells                                3.185 mW   1.233 mW     0.196 mW  9.7%
-total                                           32.903 mW  13.843 mW    3.680 mW  100%
+clock tree, ungated                             1.118 mW   1.118 mW     1.118 mW  3.8%
+clock tree, behind gates                        4.232 mW   1.911 mW     0.244 mW  14.4%
+hold buffers                                    0.302 mW   0.129 mW     0.037 mW  1.0%
+other flow cells                                3.142 mW   1.240 mW     0.196 mW  10.7%
+total                                           29.361 mW  11.160 mW    2.520 mW  100%
 ============================ ================== ========== ============ ========= ========
 
-The rows sum to 32.903 mW at full load, where the power report of the same
-session and ``scripts/power_by_load.py`` give 32.902 mW. OpenROAD sums its
-report in single precision over about 736,000 cells, including the tap and
-filler cells, which draw nothing, and that explains the 1.7 uW. The
+The rows sum to 29.361 mW at full load, where the power report of the same
+session and ``scripts/power_by_load.py`` give 29.359 mW. OpenROAD sums its
+report in single precision over about 746,000 cells, including the tap and
+filler cells, which draw nothing, and that explains the 2 uW. The
 other two loads agree to the three decimals shown.
 
-At full load the cascade takes 44% of the power and the clock tree 28%.
-At idle 2.185 mW, 59% of the total, is the ungated part of the clock tree,
-from ``clk`` to the clock gates and to the few ungated registers, which
-toggles at every load. The cascade, trackers and rotator fall to little
-more than their leakage, because their root gates stay closed. What else
-remains at idle is the packet path (``u_pkt_rx``, ``u_regfile`` and
-``u_ers_tx``), which the idle run keeps busy with register accesses, the
-map clear after reset and the map reads in each map controller, and the
-power lane. The
+At full load the cascade takes 50% of the power and the clock tree 18%
+(R18, with release 1.2's tree builder: 44% and 28%). At idle 1.118 mW, 44%
+of the total, is the ungated part of the clock tree, from ``clk`` through
+the trunk to the clock gates and to the few ungated registers, which
+toggles at every load (R18: 2.185 mW). The cascade, trackers and rotator
+fall to little more than their leakage, because their root gates stay
+closed. What else remains at idle is the packet path (``u_pkt_rx``,
+``u_regfile`` and ``u_ers_tx``), which the idle run keeps busy with
+register accesses, the map clear after reset and the map reads in each
+map controller, and the power lane. The
 lane squares every ``s_eq`` beat, configuration packets included, because
 its squarer is isolated by the port's valid bit and not by the decision to
 apply the beat (the specification, Operand isolation). With two channels
-up, the maps of the three channels that are down drop to about 0.045 mW,
-but their trackers still take about 0.075 mW each, because the five trackers share
-one root gate and the detector's record bus.
+up, the maps of the three channels that are down drop to about 0.046 mW,
+but their trackers still take about 0.078 mW each, because the five
+trackers share one root gate and the detector's record bus.
 
 Views
 -----
@@ -285,7 +290,7 @@ signoff`` builds both.
 =============================== ==============================================================
 File                            Content
 =============================== ==============================================================
-``gladstone_icu.lef``           abstract of 276.912 by 173.070 um with 187 pins (R07 to R18),
+``gladstone_icu.lef``           abstract of 276.912 by 173.070 um with 187 pins (R07 to R21),
                                 which are 74 signal pins on M4 (west and east), 111 on M5
                                 (north and south), and ``VDD`` and ``VSS`` on M9, with
                                 obstructions on M1 to M9 over the whole outline
@@ -315,25 +320,16 @@ model. Your own drivers then apply when you time the chip.
 Sign-off and its limits
 -----------------------
 
-* Release 1.2 (commit a5ed3a4) is built by R18, ``make signoff`` from a
-  clean checkout of commit 30fae38, whose flow, constraints and sign-off
-  configuration are those of a5ed3a4 but for the pending list. R18's own
-  verdict is SIGNOFF FAIL on one item only: the pending row for the clock
-  pin slew, which sign-off fails once nothing fails under it (the slew
-  itself passes, 39.8 ps at TT). a5ed3a4 drops the row, and the sign-off
-  command on R18's build from that commit gives SIGNOFF PASS, and
-  SIGNOFF PASS with ``--release``.
-* The worst hold is +5.74 ps at FF and the worst setup +11.7 ps at SS
-  (R18), after six RVT and five SLVT swaps in the ECO.
-* The clock insertion delay, 587.8 ps at SS, is not reduced in the
-  release (the specification, Insertion delay). The planned trunk
-  (``FLOW_CLOCK_TREE=trunk``) brought it to 325.0 ps at SS, with 6.29 mW
-  of clock power, in run R20, whose sign-off failed DRC and routing on the
-  trunk's own non-default rule, so the release keeps the tree builder's
-  tree. If a later
-  release takes the trunk, the mean arrival in the clock table above
-  drops by about 245 ps at SS, and your tree must be balanced to the new
-  figure.
+* Release 1.3 (commit 14517ae) is built by R21, one uninterrupted ``make
+  signoff`` from a clean checkout of that commit, which gives SIGNOFF PASS
+  (27 checks passed), and the sign-off command with ``--release`` on the
+  same build gives SIGNOFF PASS (28 checks passed). Release 1.2 (commit a5ed3a4, run R18) was
+  SIGNOFF PASS with release 1.2's tree builder.
+* The worst hold is +3.95 ps at FF and the worst setup +24.8 ps at SS
+  (R21), after three RVT swaps in the ECO.
+* The clock tree is the planned trunk of the specification (Clock trunk),
+  with a mean insertion delay of 318.8 ps at SS against 587.8 ps in
+  release 1.2. Balance your tree to the clock table above.
 * Power and IR drop through the SRAMs rest on the typical-only macro model
   and are estimates, and so is SRAM timing, which carries a 10% derate in
   its place.

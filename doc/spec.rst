@@ -347,12 +347,17 @@ stage      ``BUFx8``                   the leaf buffers of registers that share
 leaves     ``BUFx4`` or ``BUFx8``      at most 16 registers within 20 um
 ========== =========================== =========================================
 
-On R18's placement (run R20's trial T7, tree stage, placement estimates
-with clock wires on M5) the clock leaves the root buffer at 32 ps at SS,
-the spine buffer at 95 ps, the branch buffers at 131 to 148 ps, the column
-buffers at 166 to 189 ps and the taps at 215 to 265 ps (median 230 ps).
-Each trunk stage thus costs about 35 to 60 ps at SS, more than the 30 ps
-of a ``BUFx12`` stage on 60 um of M5 that the derivation below assumes.
+On release 1.3's routed and extracted database (run R21) the clock leaves
+the root buffer at 29.9 ps at SS, the spine buffer at 81.5 ps, the branch
+buffers at 115.4 to 133.2 ps, the column buffers at 146.3 to 193.1 ps and
+the lead buffers at 139.1 to 182.0 ps. Each trunk stage thus costs about
+30 to 60 ps at SS, more than the 30 ps of a ``BUFx12`` stage on 60 um of
+M5 that the derivation below assumes. The slowest stage is the east
+branch, whose net drives six column halves and three lead buffers over
+5.7 kohm, so that the inputs of column 3's buffers and of a lead buffer
+see up to 79.8 ps at SS (75.7 ps at TT). Those are trunk buffer inputs,
+not the register, macro and gate clock pins that the clock slew limit
+covers.
 
 The root, spine, branch and column nets route with a non-default rule
 (``clock_trunk``) of twice the spacing at the minimum width on M4 to M7.
@@ -449,11 +454,14 @@ parasitics. Splitting gates into small local groups under the tree
 builder (R17, trials B and E) cut the mean to 530 ps on global routes but
 raised the idle power over its limit.
 
-The trunk gets closer. In run R20 the mean is 325.0 ps at SS on routed
-parasitics (234.4 to 408.2 ps), with no tree-builder padding. It stays above
-the derived 300 ps because each trunk stage costs 35 to 60 ps at SS rather
-than 30 ps (see `Clock trunk`_), and because the deepest nests are hung
-higher only where their column net can take them.
+The trunk gets closer. In run R21 (release 1.3) the mean is 318.8 ps at
+SS on routed parasitics (226.1 to 387.7 ps), 244.7 ps at TT and 202.0 ps
+at FF, with 0.6 ps a register of port-balance padding and no other. It
+stays above the derived 300 ps because each trunk stage costs 30 to 60 ps
+at SS rather than 30 ps (see `Clock trunk`_), and because the fan buffers
+under top gates of registers alone add a cell to those registers to
+spare hold buffers. Run R20, with one buffer a column and no such fans,
+had 325.0 ps.
 
 Scan
 ~~~~

@@ -94,4 +94,19 @@ R20   8a384d5,  make signoff,     +21.1 ps   0           +25.9 ps SS, 0         
                 routing 2
                 spacing, on the
                 trunk's rule)
+R21T  14517ae   clock trunk       +4.6 ps    not read    +16.2 ps SS, 0         0     25,555 (T14, r21_release_1_3.rst
+                mends: T12 to     (T14,                  +10.0 ps FF            (T14) global
+                T14 to global     global                 (T14, global                 route)
+                route; T14        route)                 route)
+                routed, drc and
+                routing sign-off
+                PASS (side
+                folders)
+R21   14517ae   make signoff      +24.8 ps   0           +11.1 ps SS, 0         0     25,584       r21_release_1_3.rst
+                (clean checkout,                         +3.95 ps FF                  (6_final)
+                one uninter-
+                rupted pass;
+                SIGNOFF PASS;
+                --release
+                PASS)
 ===== ========= ================= ========== =========== ============ ========= ===== ============ =========================

@@ -2,15 +2,15 @@ name,figure,value
 gladstone_icu,bench_cycles,6300
 gladstone_icu,bench_samples_per_kcycle,964
 gladstone_icu,bench_subcarriers_per_kcycle,964
-gladstone_icu,cell_area_um2,11723.2
+gladstone_icu,cell_area_um2,11356.2
 gladstone_icu,core_area_um2,45562.5
 gladstone_icu,die_area_um2,47925.2
 gladstone_icu,excepted_endpoints,0
 gladstone_icu,exceptions,1
-gladstone_icu,hold_slack_ns,0.005738
+gladstone_icu,hold_slack_ns,0.003946
 gladstone_icu,period_ns,0.941
-gladstone_icu,power_mw,55.6957
-gladstone_icu,setup_slack_ns,0.011744
+gladstone_icu,power_mw,52.0952
+gladstone_icu,setup_slack_ns,0.024823
 gladstone_icu,synth_cells,82125
-gladstone_icu,timed_endpoints,54730
-gladstone_icu,wire_length_um,571653
+gladstone_icu,timed_endpoints,55108
+gladstone_icu,wire_length_um,539938

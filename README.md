@@ -26,7 +26,8 @@ from a clean clone of that commit, which gives **SIGNOFF PASS** (27
 checks passed) and passes the own checks, and `signoff run --release` on
 the same build, which gives **SIGNOFF PASS (28 checks passed, nothing open)**. The tool's lines are in
 `runs/r21_signoff_console.txt`. Later commits change the README, the
-documents and `runs/` only.
+documents, `runs/` and the CI script (`.ci/run` finds the ASAP7 platform
+when `FLOW_HOME` is unset) only.
 
 Release 1.3 builds the clock tree as a planned trunk (`flow/clock_trunk.tcl`;
 the specification, Clock trunk and Insertion delay) instead of with the

@@ -317,6 +317,51 @@ The Liberty views leave the driving cell out of the ``func`` SDC on
 purpose, because a driver on ``clk`` would be counted into every arc of the
 model. Your own drivers then apply when you time the chip.
 
+Spare cells and metal-only changes
+----------------------------------
+
+From release 1.4 the block carries spare cell groups in its base layers
+(the specification, Spare cells). Each group holds two scan flops, a clock
+gate, two delay cells, twelve logic gates and three tie cells, with every
+input tied low and every output open. The groups stand on a 30 um grid over
+the standard-cell rows, with more where a register would lie far from one
+and a tighter reach around the control units and the port registers; the
+stage's plan is in ``build/flow/reports/spare_plan.txt`` and the final
+count, area and reach in ``build/checks/spare_cells.txt`` (``make
+check-spares``). The placement picture marks each group in magenta.
+
+A metal-only change, for a fix found once the base masks are made, works
+on the release's own layout:
+
+1. Start from the release's base-layer view,
+   ``runs/r22_base_layers.def.gz``: the final DEF of the release run
+   without its wiring (``scripts/base_view.py``, from
+   ``build/flow/final.def``). A rebuild on another machine repeats the
+   flow exactly only up to global route, so the committed view, not a
+   rebuild, is the start. Unpack it, and give sign-off
+
+   .. code-block:: toml
+
+      [frozen]
+      start = "build/start/r22_base_layers.def"
+      keep = ["base_layers"]
+
+   so that every cell, fill and tap of the change stands where the
+   release has it. Sign-off's ``frozen`` check accepted such a view of
+   release 1.3 against its own final layout (a trial run of the check
+   alone).
+2. Synthesize the changed RTL, and map the difference onto spare cells of
+   the groups nearest the changed logic: a flop for each new register bit,
+   an ``AO22`` with an ``INV`` for each 2:1 mux, the logic gates for the
+   terms, the group's clock gate for a new clock enable. Rewire their
+   inputs from the tie nets to the new signals and their outputs to the
+   loads; a spare flop keeps its clock leaf, shift enable and chain.
+3. Route only the changed nets, holding every other net's wiring, and
+   mend the hold of the changed paths at FF with the groups' delay cells,
+   since no cell can be added.
+4. Run timing at every corner and the full sign-off with the ``frozen``
+   entry, and flush the scan chains (``make check-scan``).
+
 Sign-off and its limits
 -----------------------
 

@@ -321,18 +321,27 @@ tree builder.
 ========== =========================== =========================================
 Level      Cell                        Placed at, and what it drives
 ========== =========================== =========================================
-root       ``BUFx24_ASAP7_75t_L``      the clock port, 105 um of spine up the
-                                       central gap
+root       ``BUFx24_ASAP7_75t_L``      the clock port; drives the riser
+riser      ``BUFx24_ASAP7_75t_L``      midway between the root and the spine
+                                       buffer
 spine      ``BUFx24_ASAP7_75t_L``      the lower band row, midway between the
-                                       branch buffers, which lie 80 um or less
-                                       away
-branches   three ``BUFx24``            west, centre and east, each at the middle
-                                       of its columns
+                                       outermost branch buffers
+spine      two ``BUFx24``              where a branch lies more than 60 um from
+repeaters                              the spine buffer: one a side, midway to
+                                       its outermost branch; the side's
+                                       branches hang on it
+branches   four ``BUFx24``             one for each two columns of a side,
+                                       nearest the port first: west (columns 0
+                                       and 1), centre (column 2), east (columns
+                                       3 and 4) and far east (column 5), each
+                                       at the middle of its columns
 columns    two ``BUFx24`` a column     the upper one on the lower band row for
                                        the taps over the SRAM row, the lower
                                        one 2 um above the SRAM row, at the
                                        mouth of the pin channel, for the taps
-                                       in the channel
+                                       in the channel; a column half of more
+                                       than eight taps gets two, each at the
+                                       centre of its half of the taps
 leads      ``BUFx12f``                 beside at most four late loads within
                                        20 um, on the branch net
 taps       ``BUFx12f`` or ``BUFx8``    the centre of at most 12 loads within
@@ -345,6 +354,9 @@ fans       ``BUFx12f``                 one for each group of loads under a gate
 stage      ``BUFx8``                   the leaf buffers of registers that share
                                        a net with gates
 leaves     ``BUFx4`` or ``BUFx8``      at most 16 registers within 20 um
+spare      ``HB3xp67`` and ``BUFx2``   a spare group's two flops, behind a delay
+leaves                                 cell on the nearest tap of their region
+                                       (see `Spare cells`_)
 ========== =========================== =========================================
 
 On release 1.3's routed and extracted database (run R21) the clock leaves
@@ -490,6 +502,144 @@ the tree is built (``flow/scan.py restitch``). The ports' buffers stay, and
 the buffers that repair had put on the old links are removed. In R17's
 trial with 1,106 copies this took the scan shift hold buffers from 3,438 to
 1,087 at global route.
+
+Spare cells
+~~~~~~~~~~~
+
+From release 1.4 the block carries spare cells in its base layers, so that
+a logic fix found after the base masks are made can be done in metal
+alone. A metal-only change can add no cell: every gate, flop and delay cell
+that a fix needs must already stand near the logic it changes, with its
+inputs tied and its outputs open, and the fix rewires them.
+
+*What a group holds.* One group is 20 cells, about 2.6 um2:
+
+============================ ===== =============================================
+Cells                        Count Serves
+============================ ===== =============================================
+``SDFHx1_ASAP7_75t_L``       2     spare flops: a new register bit, a pipeline
+                                   stage or a retimed term
+``ICGx1_ASAP7_75t_L``        1     spare clock gate: a new or changed clock
+                                   enable
+``HB1xp67_ASAP7_75t_L``      2     delay cells for the hold repair of the
+                                   changed paths
+``INVx1_ASAP7_75t_L``        2     polarity changes, the inverter of a mux, a
+                                   constant 1 from a tie cell
+``NAND2x1_ASAP7_75t_L``      2     decode terms, an AND with an inverter
+``NOR2x1_ASAP7_75t_L``       2     decode terms, an OR with an inverter
+``AOI22x1_ASAP7_75t_L``      1     a read-back or select term, inverted
+``OAI22x1_ASAP7_75t_L``      1     a masked or changed enable term, inverted
+``AO22x1_ASAP7_75t_L``       2     a 2:1 mux (with an inverter on its select),
+                                   a load-or-hold input of a register bit
+``XOR2x1_ASAP7_75t_L``       2     a controlled inverter, a compare bit
+``TIELOx1_ASAP7_75t_L``      3     the tie of every logic and data input, at
+                                   most 13 inputs a tie cell
+============================ ===== =============================================
+
+The kit has no 2:1 mux cell, so a mux is an ``AO22`` with an inverter on
+its select. The fixes a group is sized for are these:
+
+* A new per-channel register bit with its write decode, its read-back and
+  the gating of an output stream: five flops (one a channel) and about
+  thirty gates. Each bit needs a write enable (a ``NAND2`` of the write
+  strobe and the address match, with an ``INV``), a load-or-hold input (an
+  ``AO22`` with an ``INV``), a read-back term (an ``AOI22`` or ``AO22``
+  into the read-data path) and a gate on the stream's valid (a ``NAND2``
+  with an ``INV``): about six gates a channel. Three neighbouring groups
+  give six flops and 36 gates.
+* A polarity or term change in control logic: an ``INV`` or an ``XOR2``
+  used as a controlled inverter, or a ``NAND2``/``NOR2`` term.
+* An inverted or added enable: the logic gates for the term, and the spare
+  clock gate where the enable gates a clock.
+* The hold repair of the changed paths, from the two delay cells of the
+  group and of its neighbours, since repair can add no cell.
+
+*Where the groups stand.* The spare stage (``flow/spares.py``) runs after
+global placement and before the scan stitch. It lays a grid of 30 um over
+the core and moves each grid point onto the nearest standard-cell row, at
+least 3 um from the row's end, so that no group lies in an SRAM halo. It
+then adds a group at the register farthest from any group until every
+register lies within 21 um of a group's point (Manhattan), and within
+15 um for the registers of the control units (register file, packet
+receiver, ERS transmitter) and the port registers, where fixes are most
+likely. The 4 um between the plan's 21 um and the limit of 25 um leaves
+room for detailed placement, which moves a group's cells and the registers
+a little. A group's cells are set down in three rows about its point and
+legalized with everything else. The limit is that no register lies more
+than 25 um (Manhattan, from its centre to the centre of the group's cells)
+from a whole group, and the spares take 1% to 3% of the placed cell area.
+The stage writes its plan to ``reports/spare_plan.txt``.
+
+*How they are tied.* Every input of the logic gates and delay cells, every
+input of the spare clock gate (its clock, enable and test enable) and the
+data input of each spare flop is tied low through the group's tie cells,
+at most 13 inputs a tie cell, and every logic output is open. The logic,
+gate, delay and tie cells and the tie nets are ``dont_touch``, so that
+repair neither removes nor resizes them. The spare flops stay free,
+because the tree stage rewires their clock pins.
+
+*Scan.* The spare flops are the scan flops that the rest of the block uses
+(``SDFH``), with their shift enable on ``scan_en``. The stitch puts them on
+the chains like any other flop, each group's two flops forming a clock
+group of their own (they would otherwise join the clock port's group and
+be chained across the block), so a chain still flushes through every flop.
+
+*Clock.* Each group's spare flops hang on a leaf buffer of their own
+(``BUFx2``, ``clock_trunk_leaf_spare_gNN``) at their centre, behind a delay
+cell (``HB3xp67``, ``clock_trunk_stage_spare_gNN``) driven by the nearest
+trunk tap of their tap region (see `Clock trunk`_). They are clocked in
+function and in shift, and with their data inputs tied they load 0 on
+every edge in function. The delay cell stands in for the gate and the fan
+that the registers of a top gate pass, about 23 ps at FF: with the leaf
+alone on the tap, the spare flops were clocked that much ahead of their
+neighbours, and the shift paths out of them took 297 hold buffers at global
+route (trial T18). Two other forms were tried and left:
+
+* A spare clock gate on a tap, with its enable tied low and its test enable
+  on ``scan_en``, clocking the two flops. The flow's timer takes a tie-low
+  enable for a constant 0 at the gate's output even with the test enable
+  free, so it left the spare flops unclocked, their shift paths unrepaired,
+  and stopped on 164 endpoints without a clock (trial T15). With the enable
+  on ``scan_en`` instead (closed in function as well), sign-off's
+  equivalence check, which compares in function, left the spare flops
+  undecided: a register whose clock never runs in function holds a start
+  state that no register of the synthesized netlist matches (41 of 164
+  undecided with the two flops of a group chained one after the other, all
+  164 with each between functional flops). With a clock that runs, the
+  next state is the tied 0, and the check passes (trial T15's database with
+  the spare flops moved to the clock, and trial T18 at placement).
+* Spare gates as tap sinks: they made taps of their own (55 to 92 taps in
+  trial T15), with the tree's power and the column nets' load.
+
+The cost of a running clock is the delay cells, the leaf buffers, the
+flops' clock pins and the wires from the taps: the power figures give the
+spare cells and their clock cells apart. The spare clock gate is a plain
+spare, with no clock until an ECO gives it one.
+
+*Reset.* The spare flops have no reset pin, as no scan flop of the kit has.
+With the data input tied they hold 0 from the first clock edge, and their
+outputs go only to the next flop's scan input.
+
+*What an ECO that uses spares must do.* It rewires, in metal only:
+
+* for a spare flop that becomes a register: its data input from its tie to
+  the new next-state logic, built from spare gates, with the synchronous
+  reset as every other register has it (an AND with ``rst_q_n``, see
+  `Reset`_), a load-or-hold ``AO22`` where the bit has an enable, and its
+  output to the logic it feeds; the clock, the shift enable and the scan
+  input and output stay as they are, so the tree and the chains keep their
+  form;
+* for a gated clock (an added enable that gates a group of new or existing
+  flops): the spare clock gate's clock input from its tie to the nearest
+  tap or ungated leaf net, its enable to the new enable, its test enable to
+  ``scan_en``, and its output to the flops' clock pins, moved from their
+  leaf; the leaf buffer then stays as a spare of the tree;
+* for a spare gate: each input from its tie to the new signal, and the
+  output to its loads;
+* the hold of every changed path at FF, mended with the delay cells of the
+  nearest groups, since no cell can be added;
+* and then timing at every corner, sign-off with ``frozen`` on the
+  release's base layers, and the scan flush of the changed chains.
 
 Operand isolation
 -----------------

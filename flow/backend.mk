@@ -4,7 +4,7 @@ FLOW_KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 FLOW_VIEWS := $(FLOW_BUILD)/views
 FLOW_BACKEND := flow/backend.tcl
 
-.PHONY: cts groute droute finish eco gds views picture routed-picture clock-picture clock-detail
+.PHONY: cts groute droute finish eco gds views picture routed-picture clock-picture clock-detail base-view
 
 cts: $(FLOW_BUILD)/4_cts.odb $(FLOW_REPORTS)/4_cts.clock.txt
 groute: $(FLOW_BUILD)/5_1_groute.odb
@@ -108,3 +108,8 @@ clock-picture: flow/clock_tree_dump.py flow/clock_picture.py
 	$(OPENROAD_PYTHON) flow/clock_tree_dump.py $(FLOW_CLOCK_PICTURE_DB) $(FLOW_REPORTS)/clock_tree.txt
 	$(FLOW_KLAYOUT_PYTHON) flow/clock_picture.py $(FLOW_REPORTS)/clock_tree.txt $(FLOW_REPORTS)/clock_tree.png \
 	  --width 1400 --title "$(FLOW_PICTURE_TITLE)"
+
+# Base-layer view of the final layout, for a later metal-only change (scripts/base_view.py): the final DEF without
+# its wiring, compressed. A release commits its own as runs/rNN_base_layers.def.gz.
+base-view: $(FLOW_BUILD)/final.def scripts/base_view.py
+	$(PYTHON) scripts/base_view.py $(FLOW_BUILD)/final.def $(FLOW_BUILD)/base_layers.def.gz

@@ -225,36 +225,99 @@ proc clock_term {inst} {
 
 say "clock detail of $stage, functional mode, parasitics from $parasitics"
 
-# Gather the clock pins of registers, SRAMs and clock gates
+# Gather every input pin on a clock net
+# The walk starts at the clock port and follows each buffer, inverter, delay cell and clock gate to its loads:
+# trunk and leaf buffers, clock gates, registers (spare flops among them) and SRAMs. A
+# clock transition limit holds at every one of these pins; release 1.3's report counted registers, SRAMs and gates
+# only, and left the trunk buffers' inputs out (R21: up to 75.7 ps at TT on the east branch net).
+proc pin_kind {inst pin_name} {
+  set name [$inst getName]
+  set master [$inst getMaster]
+  if {[$master isBlock]} { return "SRAM" }
+  if {[string match ICG* [$master getName]]} {
+    return [expr {[string match spare_g* $name] ? "spare clock gate" : "clock gate"}]
+  }
+  if {[$master isSequential]} {
+    return [expr {[string match spare_g* $name] ? "spare flop" : "register"}]
+  }
+  if {[regexp {^clock_trunk_(root|riser|spine|branch|column|lead|tap)} $name]} { return "trunk buffer" }
+  if {[regexp {^clock_trunk_(fan|stage|leaf)} $name]} { return "leaf buffer" }
+  return "other clock cell"
+}
+set network_pins {}
+set pin_kinds {}
 set clock_pins {}
-set macro_names [::clock_arrival::macros]
-foreach pin [all_registers -clock_pins] { lappend clock_pins $pin }
-foreach inst [$block getInsts] {
-  if {[is_gate $inst]} { lappend clock_pins [get_pins "[$inst getName]/CLK"] }
+set walk [list [[$block findBTerm clk] getNet]]
+set seen {}
+while {[llength $walk]} {
+  set net [lindex $walk 0]
+  set walk [lrange $walk 1 end]
+  if {[dict exists $seen [$net getName]]} continue
+  dict set seen [$net getName] 1
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} continue
+    set inst [$term getInst]
+    set pin_name [[$term getMTerm] getName]
+    set master [[$inst getMaster] getName]
+    # A gate's enable or test enable on a clock net would be a data pin; only the clock input counts
+    if {[string match ICG* $master] && $pin_name ne "CLK"} continue
+    set pin [get_pins "[$inst getName]/$pin_name"]
+    set kind [pin_kind $inst $pin_name]
+    lappend network_pins $pin
+    dict set pin_kinds [get_full_name $pin] $kind
+    if {$kind in {register {spare flop} SRAM {clock gate} {spare clock gate}}} { lappend clock_pins $pin }
+    if {[string match ICG* $master]} {
+      set output [$inst findITerm GCLK]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      set output [$inst findITerm Y]
+    } else {
+      continue
+    }
+    if {[$output getNet] ne "NULL"} { lappend walk [$output getNet] }
+  }
 }
 if {![llength $clock_pins]} {
   utl::error FLW 66 "clock detail: no clock pins found"
 }
-puts "clock detail: [llength $clock_pins] clock pins"
+# Every register and SRAM clock pin that the timer knows must lie on the walk, or the walk missed part of the tree
+set missed {}
+foreach pin [all_registers -clock_pins] {
+  if {![dict exists $pin_kinds [get_full_name $pin]]} { lappend missed [get_full_name $pin] }
+}
+if {[llength $missed]} {
+  utl::error FLW 75 "clock detail: [llength $missed] register clock pins lie off the walk from clk, first [lindex $missed 0]"
+}
+puts "clock detail: [llength $network_pins] input pins on clock nets, [llength $clock_pins] of registers, SRAMs and gates"
 
-# a. Clock pins with a slow edge at TT
+# a. Clock-network pins with a slow edge at TT
 set typical [sta::find_scene typical]
 set slow [sta::find_scene slow]
 set slow_pins {}
 set worst 0.0
 set over_limit 0
-foreach pin $clock_pins {
+set by_kind {}
+foreach pin $network_pins {
   set slew [slew_ps $pin $typical]
+  set kind [dict get $pin_kinds [get_full_name $pin]]
+  if {![dict exists $by_kind $kind]} { dict set by_kind $kind [list 0 0 0.0] }
+  lassign [dict get $by_kind $kind] count over kind_worst
+  incr count
   set worst [expr {max($worst, $slew)}]
-  if {$slew > 60.0} { incr over_limit }
+  if {$slew > 60.0} { incr over_limit; incr over }
   if {$slew > 50.0} { lappend slow_pins [list $pin $slew] }
+  dict set by_kind $kind [list $count $over [expr {max($kind_worst, $slew)}]]
 }
 if {$worst <= 0.0} {
   utl::error FLW 67 "clock detail: every clock pin has a slew of 0 at TT; are the clocks propagated?"
 }
 say ""
-say "a. Clock pins over 50 ps at TT: [llength $slow_pins] of [llength $clock_pins] (over the 60 ps limit: $over_limit),\
-  worst [format %.1f $worst] ps"
+say "a. Clock-network input pins over 50 ps at TT: [llength $slow_pins] of [llength $network_pins] (over the 60 ps limit:\
+  $over_limit), worst [format %.1f $worst] ps"
+say [format "   %-18s %7s %13s %9s" "pin kind" pins "over 60 ps" "worst ps"]
+foreach kind {"trunk buffer" "leaf buffer" "other clock cell" "clock gate" "spare clock gate" register "spare flop" SRAM} {
+  if {![dict exists $by_kind $kind]} continue
+  say [format "   %-18s %7d %13d %9.1f" $kind {*}[dict get $by_kind $kind]]
+}
 if {[llength $slow_pins]} {
   say [format "%-58s %6s %6s %-18s %-26s %-24s %6s %7s %7s %-22s" pin "TT ps" "SS ps" cell driver origin fanout \
     "dist um" "HPWL um" [expr {$routed ? "routed um, layers" : "route"}]]
@@ -328,6 +391,8 @@ set sram_sinks {}
 foreach pin [all_registers -clock_pins] {
   set inst [sta::sta_to_db_inst [$pin instance]]
   if {[is_gate $inst]} continue
+  # Spare flops are no functional registers, and their leaves stand apart from the tree's balance
+  if {[string match spare_g* [$inst getName]]} continue
   if {[[$inst getMaster] isBlock]} { lappend sram_sinks $pin } else { lappend sinks $pin }
 }
 if {![llength $sinks] || ![llength $sram_sinks]} {

@@ -17,6 +17,7 @@ arguments = parser.parse_args()
 # Cell kinds from the dump: marker layer and size in pixels
 CELLS = {
     "root": ("trunk_marker", 16),
+    "riser": ("trunk_marker", 14),
     "spine": ("trunk_marker", 14),
     "branch": ("trunk_marker", 12),
     "column": ("trunk_marker", 11),
@@ -31,7 +32,7 @@ CELLS = {
     "port_buffer": ("port_marker", 3),
     "other": ("other_marker", 4),
 }
-TRUNK = ("root", "spine", "branch", "column")
+TRUNK = ("root", "riser", "spine", "branch", "column")
 
 # Layers in drawing order: fill colour, frame colour and line width in pixels
 LAYERS = [
@@ -177,7 +178,8 @@ write(f"{design} clock tree, {arguments.title}", db.DPoint(die.center().x, die.t
 LEGEND = [
     ("port", 16, None, "clock port clk"),
     ("trunk_marker", 14, "trunk_wire",
-     f"root, spine, branches\n{counts['root']} + {counts['spine']} + {counts['branch']} buffers"),
+     f"root, riser, spine, branches\n{counts['root']} + {counts.get('riser', 0)} + {counts['spine']} + "
+     f"{counts['branch']} buffers"),
     ("trunk_marker", 11, "column_wire", f"column halves, {counts['column']}\nclock_trunk_column<N>_*"),
     ("tap_marker", 10, "column_wire", f"lead buffers, {counts['lead']}\nclock_trunk_lead*"),
     ("tap_marker", 8, "column_wire", f"taps, {counts['tap']}\nclock_trunk_tap*"),

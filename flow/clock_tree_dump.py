@@ -30,13 +30,14 @@ if block.findInst("clock_trunk_root") is None:
 # Instance name patterns of the tree, in the order they are tried
 KINDS = [
     ("root", r"clock_trunk_root$"),
-    ("spine", r"clock_trunk_spine$"),
+    ("riser", r"clock_trunk_riser$"),
+    ("spine", r"clock_trunk_spine($|_)"),
     ("branch", r"clock_trunk_branch_"),
     ("column", r"clock_trunk_column\d"),
     ("lead", r"clock_trunk_lead\d"),
     ("tap", r"clock_trunk_tap\d"),
-    ("stage", r"clock_trunk_stage\d"),
-    ("leaf", r"clock_trunk_leaf\d"),
+    ("stage", r"clock_trunk_stage(\d|_spare_g)"),
+    ("leaf", r"clock_trunk_leaf(\d|_spare_g)"),
     ("fan", r"clock_trunk_fan\d"),
     ("edge", r"clock_edge_"),
     ("port_gate", r"port_gate_copy_"),

@@ -195,14 +195,21 @@ proc trunk_buffer {name master x y input} {
   return $net
 }
 
+# Order columns by their distance from the port
+proc trunk_by_distance {columns port_x a b} {
+  set da [expr {abs([lindex $columns $a] - $port_x)}]
+  set db [expr {abs([lindex $columns $b] - $port_x)}]
+  return [expr {$da < $db ? -1 : $da > $db ? 1 : $a - $b}]
+}
+
 # Build the trunk
-# The root buffer stands at the clock port and drives a spine up the central gap to the lower band row. There
-# the spine buffer drives a branch buffer for the columns west of the port, one for those east of it and one for
-# the centre, each branch buffer drives the column buffers of its side, and each column buffer drives the taps of
-# its half of a column. Every sink on the clock port's net moves to the tap region of its point, where it hangs on
+# The root buffer stands at the clock port and drives a riser, which drives the spine buffer on the lower band
+# row, midway between the outermost branch buffers. The spine drives a repeater for each side where the branches
+# lie far, and those drive the branch buffers, one for each two columns; each branch buffer drives the column
+# buffers of its columns, and each column buffer drives the taps of its half of a column. Every sink on the clock port's net moves to the tap region of its point, where it hangs on
 # a tap buffer of its own group: at most tap_sinks sinks within tap_span_um, so that the gates' clock pins see
 # sharp edges.
-proc build_clock_trunk {{tap_sinks 12} {tap_span_um 30.0}} {
+proc build_clock_trunk {{tap_sinks 12} {tap_span_um 30.0} {column_taps 8} {spine_reach_um 60.0} {column_reach_um 50.0}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set outline [trunk_outline]
@@ -214,8 +221,12 @@ proc build_clock_trunk {{tap_sinks 12} {tap_span_um 30.0}} {
   set port_y [expr {[$box yMax] / double($dbu)}]
 
   # Sort the port's sinks by tap
+  # Spare flops (flow/spares.py) make no taps of their own and stay on the port's net until trunk_spares hangs
+  # them on taps, once the leaves stand: as sinks of their own, spare gates raised the taps from 55 to 92 (trial
+  # T15).
   set sinks {}
   foreach term [trunk_loads $root_net] {
+    if {[string match spare_g* [[$term getInst] getName]]} continue
     lassign [gate_pin_xy $term] x y
     dict lappend sinks [trunk_tap_of $outline $x $y] $term
   }
@@ -227,72 +238,146 @@ proc build_clock_trunk {{tap_sinks 12} {tap_span_um 30.0}} {
     set x [lindex $columns $column]
     dict lappend sides [expr {$x < $port_x - 10.0 ? "west" : $x > $port_x + 10.0 ? "east" : "centre"}] $column
   }
-  set branch_x {}
+  # Branches: one for each two columns of a side, nearest the port first (a side of more than two columns gets
+  # a far branch), each at the middle of its columns. R21 gave the east side one branch for its three columns:
+  # its net ran 162 um to six column halves and three lead buffers (5.7 kohm), whose inputs saw up to 75.7 ps at
+  # TT.
+  set chunks {}
   dict for {side members} $sides {
-    dict set branch_x $side [expr {[tcl::mathop::+ {*}[lmap column $members { lindex $columns $column }]] \
+    set members [lsort -command [list trunk_by_distance $columns $port_x] $members]
+    set chunk 0
+    for {set first 0} {$first < [llength $members]} {incr first 2} {
+      set name [expr {$chunk == 0 ? $side : $chunk == 1 ? "${side}_far" : "${side}_far$chunk"}]
+      dict set chunks $name [lrange $members $first [expr {$first + 1}]]
+      incr chunk
+    }
+  }
+  set branch_x {}
+  dict for {name members} $chunks {
+    dict set branch_x $name [expr {[tcl::mathop::+ {*}[lmap column $members { lindex $columns $column }]] \
       / double([llength $members])}]
   }
 
-  # Root, spine and branches
-  # The spine buffer stands at the middle of the branch buffers, so that each branch is about as far from it.
+  # Root, riser, spine and spine repeaters
+  # The spine buffer stands midway between the outermost branches, and a riser halves the way to it from the
+  # root at the port. Where a branch lies more than spine_reach_um from the spine buffer, the spine drives a
+  # repeater for each side, midway to that side's outermost branch, and the side's branches hang on it; so no
+  # trunk net spans much more than spine_reach_um from its driver.
   set spine_y [lindex [dict get $outline band_rows] 0]
-  set spine_x [expr {[tcl::mathop::+ {*}[dict values $branch_x]] / double([dict size $branch_x])}]
-  set root_out [trunk_buffer clock_trunk_root BUFx24_ASAP7_75t_L $port_x [expr {$port_y + 1.0}] $root_net]
-  set spine_out [trunk_buffer clock_trunk_spine BUFx24_ASAP7_75t_L $spine_x $spine_y $root_out]
+  set xs [dict values $branch_x]
+  set spine_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
+  set root_y [expr {$port_y + 1.0}]
+  set root_out [trunk_buffer clock_trunk_root BUFx24_ASAP7_75t_L $port_x $root_y $root_net]
+  set riser_out [trunk_buffer clock_trunk_riser BUFx24_ASAP7_75t_L [expr {($port_x + $spine_x) / 2.0}] \
+    [expr {($root_y + $spine_y) / 2.0}] $root_out]
+  set spine_out [trunk_buffer clock_trunk_spine BUFx24_ASAP7_75t_L $spine_x $spine_y $riser_out]
+  set feeds [dict create west $spine_out east $spine_out]
+  if {max($spine_x - [tcl::mathfunc::min {*}$xs], [tcl::mathfunc::max {*}$xs] - $spine_x) > $spine_reach_um} {
+    foreach direction {west east} end [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]] {
+      dict set feeds $direction [trunk_buffer clock_trunk_spine_$direction BUFx24_ASAP7_75t_L \
+        [expr {($spine_x + $end) / 2.0}] $spine_y $spine_out]
+    }
+  }
   set branch_nets {}
-  dict for {side members} $sides {
-    set net [trunk_buffer clock_trunk_branch_$side BUFx24_ASAP7_75t_L [dict get $branch_x $side] $spine_y $spine_out]
-    foreach column $members { dict set branch_nets $column $net }
+  set branches 0
+  dict for {name members} $chunks {
+    set x [dict get $branch_x $name]
+    set feed [dict get $feeds [expr {$x < $spine_x ? "west" : "east"}]]
+    set net [trunk_buffer clock_trunk_branch_$name BUFx24_ASAP7_75t_L $x $spine_y $feed]
+    foreach column $members {
+      foreach half {upper lower} { dict set branch_nets [list $column $half] $net }
+    }
+    incr branches
   }
 
   # Columns and taps
   # Each column has two buffers on its branch net: the upper one beside the branch drives the taps over the SRAM
   # row, and the lower one at the channel's mouth drives the taps in the pin channel. A single column net of
   # about 160 um to 20 loads gave its loads edges of up to 83 ps at TT (R20).
+  # A column half of more than column_taps taps gets a second column buffer, each for the taps on its side of
+  # the half's middle: one column net of 91 um to 15 taps, and one of 104 um to 10 behind a slow input, gave
+  # tap inputs of up to 62.4 ps at TT (R21).
   set top [dict get $outline top]
   set taps 0
   set moved 0
   for {set column 0} {$column < [llength $columns]} {incr column} {
-    set column_nets {}
-    for {set row 0} {$row < 4} {incr row} {
-      set tap [list $column $row]
-      if {![dict exists $sinks $tap]} continue
-      set half [expr {$row < 2 ? "lower" : "upper"}]
-      if {![dict exists $column_nets $half]} {
-        set y [expr {$half eq "lower" ? $top + 2.0 : $spine_y}]
-        dict set column_nets $half [trunk_buffer clock_trunk_column${column}_$half BUFx24_ASAP7_75t_L \
-          [lindex $columns $column] $y [dict get $branch_nets $column]]
-      }
-      set column_net [dict get $column_nets $half]
-      set loads [lmap term [dict get $sinks $tap] { list $term {*}[gate_pin_xy $term] }]
-      set number 0
-      foreach group [trunk_groups $loads $tap_sinks $tap_span_um] {
-        lassign [trunk_centre $group] x y
-        set master [expr {[llength $group] > 6 ? "BUFx12f_ASAP7_75t_L" : "BUFx8_ASAP7_75t_L"}]
-        set tap_net [trunk_buffer clock_trunk_tap${column}_${row}_$number $master $x $y $column_net]
-        foreach sink $group {
-          set term [lindex $sink 0]
-          $term disconnect
-          $term connect $tap_net
-          incr moved
+    foreach half {lower upper} rows [list {0 1} {2 3}] {
+      set tap_groups {}
+      foreach row $rows {
+        set tap [list $column $row]
+        if {![dict exists $sinks $tap]} continue
+        set loads [lmap term [dict get $sinks $tap] { list $term {*}[gate_pin_xy $term] }]
+        set number 0
+        foreach group [trunk_groups $loads $tap_sinks $tap_span_um] {
+          lappend tap_groups [list $row $number $group {*}[trunk_centre $group]]
+          incr number
         }
-        incr number
-        incr taps
+      }
+      if {![llength $tap_groups]} continue
+      set y [expr {$half eq "lower" ? $top + 2.0 : $spine_y}]
+      set parts [list $tap_groups]
+      if {[llength $tap_groups] > $column_taps} {
+        # Split across the column's longer extent of tap centres
+        set xs [lmap group $tap_groups { lindex $group 3 }]
+        set ys [lmap group $tap_groups { lindex $group 4 }]
+        set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+          [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 3 : 4}]
+        set sorted [lsort -real -index $index $tap_groups]
+        set middle [expr {[llength $sorted] / 2}]
+        set parts [list [lrange $sorted 0 [expr {$middle - 1}]] [lrange $sorted $middle end]]
+      }
+      set part_number 0
+      foreach part $parts {
+        set name clock_trunk_column${column}_$half[expr {$part_number ? $part_number + 1 : ""}]
+        set x [lindex $columns $column]
+        if {[llength $parts] > 1} {
+          # Each of two column buffers stands at its taps' centre, along the column
+          set x [expr {[tcl::mathop::+ {*}[lmap group $part { lindex $group 3 }]] / double([llength $part])}]
+          set part_y [expr {[tcl::mathop::+ {*}[lmap group $part { lindex $group 4 }]] / double([llength $part])}]
+          set y_here [expr {$half eq "lower" ? $y : ($part_y + $y) / 2.0}]
+        } else {
+          set y_here $y
+        }
+        # A lower buffer whose farthest tap lies more than column_reach_um from the channel's mouth moves down the
+        # channel by the excess, so that no tap of its net lies farther: the central gap's deepest taps lay 76 um
+        # from the mouth and saw 66.7 ps at TT on global routes (trial T20).
+        if {$half eq "lower"} {
+          set far [tcl::mathfunc::max {*}[lmap group $part { expr {abs([lindex $group 3] - $x) + abs([lindex $group 4] - $y_here)} }]]
+          if {$far > $column_reach_um} {
+            set lowest [tcl::mathfunc::min {*}[lmap group $part { lindex $group 4 }]]
+            set y_here [expr {max($lowest, $y_here - ($far - $column_reach_um))}]
+          }
+        }
+        set column_net [trunk_buffer $name BUFx24_ASAP7_75t_L $x $y_here [dict get $branch_nets [list $column $half]]]
+        foreach entry $part {
+          lassign $entry row number group x y
+          set master [expr {[llength $group] > 6 ? "BUFx12f_ASAP7_75t_L" : "BUFx8_ASAP7_75t_L"}]
+          set tap_net [trunk_buffer clock_trunk_tap${column}_${row}_$number $master $x $y $column_net]
+          foreach sink $group {
+            set term [lindex $sink 0]
+            $term disconnect
+            $term connect $tap_net
+            incr moved
+          }
+          incr taps
+        }
+        incr part_number
       }
     }
   }
+
   # Route the trunk at double spacing and the minimum width
   # The deck forbids a width of an even multiple of the minimum on M4 and M5 (M4.W.3, M5.W.3), and the LEF's width
   # table allows no width between the minimum and five times it, so the trunk keeps the minimum width (R20).
   create_ndr -name clock_trunk -spacing {M4:M7 *2}
   foreach inst [$block getInsts] {
-    if {[regexp {^clock_trunk_(root|spine|branch_|column)} [$inst getName]]} {
+    if {[regexp {^clock_trunk_(root|riser|spine|branch_|column)} [$inst getName]]} {
       assign_ndr -ndr clock_trunk -net [[[$inst findITerm Y] getNet] getName]
     }
   }
 
-  puts [format "clock trunk: root at %.1f %.1f, spine to %.1f, %d columns, %d taps, %d sinks moved" \
-    $port_x $port_y $spine_y [llength $columns] $taps $moved]
+  puts [format "clock trunk: root at %.1f %.1f, spine to %.1f, %d columns, %d branches, %d taps, %d sinks moved" \
+    $port_x $port_y $spine_y [llength $columns] $branches $taps $moved]
 }
 
 # Drive every register through one leaf buffer
@@ -389,6 +474,52 @@ proc trunk_leaves {{leaf_sinks 16} {leaf_span_um 20.0} {load_count 12} {load_spa
     or with registers alone at the top ($padded gates)"
 }
 
+# Give each spare group's flops a leaf buffer of their own on the nearest tap of their region
+# The leaf (BUFx2, clock_trunk_leaf_<group>) stands at the flops' centre behind a delay cell (HB3xp67,
+# clock_trunk_stage_<group>), which stands in for the gate and the fan that a top gate's registers pass: about
+# 23 ps at FF against a gate and a fan. With the leaf alone on the tap the spare flops were clocked that much
+# ahead of their neighbours, and the shift paths out of them took 297 hold buffers at global route (trial T18).
+proc trunk_spares {} {
+  set block [ord::get_db_block]
+  set outline [trunk_outline]
+  set root_net [[$block findBTerm clk] getNet]
+  set taps {}
+  foreach inst [$block getInsts] {
+    if {![string match clock_trunk_tap* [$inst getName]]} continue
+    lassign [gate_pin_xy [$inst findITerm Y]] x y
+    lappend taps [list [[$inst findITerm Y] getNet] $x $y [trunk_tap_of $outline $x $y]]
+  }
+  set groups {}
+  foreach term [trunk_loads $root_net] {
+    set name [[$term getInst] getName]
+    if {![string match spare_g* $name]} continue
+    dict lappend groups [join [lrange [split $name _] 0 1] _] [list $term {*}[gate_pin_xy $term]]
+  }
+  dict for {group flops} $groups {
+    lassign [trunk_centre $flops] x y
+    set region [trunk_tap_of $outline $x $y]
+    set best ""
+    foreach pass {region any} {
+      foreach tap $taps {
+        lassign $tap net tx ty tap_region
+        if {$pass eq "region" && $tap_region ne $region} continue
+        set distance [expr {abs($tx - $x) + abs($ty - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $net] }
+      }
+      if {$best ne ""} break
+    }
+    if {$best eq ""} { utl::error FLW 83 "clock trunk: no tap for the spare group $group" }
+    set stage [trunk_buffer "clock_trunk_stage_$group" HB3xp67_ASAP7_75t_L $x $y [lindex $best 1]]
+    set leaf [trunk_buffer "clock_trunk_leaf_$group" BUFx2_ASAP7_75t_L $x $y $stage]
+    foreach flop $flops {
+      set term [lindex $flop 0]
+      $term disconnect
+      $term connect $leaf
+    }
+  }
+  puts "clock trunk: [dict size $groups] spare groups' flops on leaf buffers of their own"
+}
+
 # Register clock pins below a clock load, as sta pins
 proc trunk_registers_below {term} {
   set inst [$term getInst]
@@ -410,7 +541,7 @@ proc trunk_registers_below {term} {
 # with three gate levels need this; single gates do not. The latest loads go first, at most column_loads of them
 # for a column half and only those within reach_um of its column buffer, since each lead buffer lengthens the
 # branch net. Nothing is hung on the branch or spine nets themselves, since they run the width of the block.
-proc trunk_balance {{late_ps 20.0} {port_ps 30.0} {column_loads 8} {reach_um 60.0}} {
+proc trunk_balance {{late_ps 20.0} {port_ps 30.0} {column_loads 8} {reach_um 60.0} {lead_reach_um 50.0}} {
   set ports {}
   foreach pin [port_registers] { dict set ports [get_full_name $pin] 1 }
   estimate_parasitics -placement
@@ -420,8 +551,13 @@ proc trunk_balance {{late_ps 20.0} {port_ps 30.0} {column_loads 8} {reach_um 60.
   foreach inst [[ord::get_db_block] getInsts] {
     if {![string match clock_trunk_tap* [$inst getName]]} continue
     set upper [[$inst findITerm A] getNet]
-    lassign [gate_pin_xy [[[$upper getFirstOutput] getInst] findITerm Y]] column_x column_y
+    set column_inst [[$upper getFirstOutput] getInst]
+    lassign [gate_pin_xy [$column_inst findITerm Y]] column_x column_y
+    set branch_net [[$column_inst findITerm A] getNet]
+    lassign [gate_pin_xy [[[$branch_net getFirstOutput] getInst] findITerm Y]] branch_x branch_y
     foreach term [trunk_loads [[$inst findITerm Y] getNet]] {
+      # Spare flops' leaves stay on their taps
+      if {[string match *spare_g* [[$term getInst] getName]]} continue
       set pins [trunk_registers_below $term]
       if {![llength $pins]} continue
       incr loads
@@ -433,6 +569,9 @@ proc trunk_balance {{late_ps 20.0} {port_ps 30.0} {column_loads 8} {reach_um 60.
       }
       lassign [gate_pin_xy $term] x y
       if {abs($x - $column_x) + abs($y - $column_y) > $reach_um} continue
+      # A lead buffer hangs on the branch net, so it must stand within lead_reach_um of the branch buffer too: a
+      # lead 75 um from its branch buffer saw 64.1 ps at TT on global routes (trial T20)
+      if {abs($x - $branch_x) + abs($y - $branch_y) > $lead_reach_um} continue
       set score [expr {max($late - $late_ps, $port_late - $port_ps)}]
       if {$score > 0} { lappend candidates [list $score $term $upper] }
     }
@@ -481,9 +620,9 @@ proc trunk_balance {{late_ps 20.0} {port_ps 30.0} {column_loads 8} {reach_um 60.
   puts "clock trunk: $removed trunk buffers left without loads removed"
 
   # Count the trunk as it stays, by the names that the clock picture reads
-  set counts [dict create root 0 spine 0 branch 0 column 0 lead 0 tap 0 fan 0 stage 0 leaf 0]
+  set counts [dict create root 0 riser 0 spine 0 branch 0 column 0 lead 0 tap 0 fan 0 stage 0 leaf 0]
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp {^clock_trunk_(root|spine|branch|column|lead|tap|fan|stage|leaf)} [$inst getName] -> kind]} {
+    if {[regexp {^clock_trunk_(root|riser|spine|branch|column|lead|tap|fan|stage|leaf)} [$inst getName] -> kind]} {
       dict incr counts $kind
     }
   }
@@ -530,6 +669,8 @@ proc trunk_gate_report {file} {
   set rows {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![trunk_is_gate $inst]} continue
+    # A spare clock gate (flow/spares.py) has its inputs tied and no output net
+    if {[[$inst findITerm GCLK] getNet] eq "NULL"} continue
     set name [$inst getName]
     set clock [sta::find_pin $name/CLK]
     set enable [get_pins $name/ENA]

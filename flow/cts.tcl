@@ -59,6 +59,7 @@ if {$clock_tree eq "trunk"} {
   source flow/port_clock.tcl
   build_clock_trunk
   trunk_leaves
+  trunk_spares
   detailed_placement
   read_tree_constraints
   trunk_balance
@@ -139,7 +140,7 @@ while {1} {
     if {$driver eq "NULL"} continue
     set buffer [$driver getInst]
     if {![string match BUF* [[$buffer getMaster] getName]]} continue
-    if {[regexp {^clock_trunk_(root|spine|branch_|column|lead)} [$buffer getName]]} continue
+    if {[regexp {^clock_trunk_(root|riser|spine|branch_|column|lead)} [$buffer getName]]} continue
     $gate_clock disconnect
     $gate_clock connect [[$buffer findITerm A] getNet]
     if {[llength [$net getITerms]] == 1} {

@@ -245,6 +245,19 @@ if {[catch {
   # (DPL-0050), while one endpoint was 1.8 ps short at FF.
   repair_timing -hold -hold_margin 2.0
 
+  # Route only where step 2 changed the database
+  # With no cell added or resized, the detailed route that follows changes nothing and took about ten minutes (R21,
+  # where the hold repair added no cell at its 2 ps aim); the swaps alone are then applied.
+  set added [expr {[llength [$block getInsts]] - [dict size $kept]}]
+  set resized 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $kept $inst] && [lindex [dict get $kept $inst] 0] ne [[$inst getMaster] getName]} { incr resized }
+  }
+  puts "eco: step 2 added $added cells and resized $resized"
+  if {$added == 0 && $resized == 0} {
+    swaps_only "step 2 added and resized no cell, so it routes nothing"
+  }
+
   # Legalize only the new and resized cells
   # Every other cell is locked, so that placement and timing stay as extracted.
   foreach inst [$block getInsts] {
@@ -260,11 +273,17 @@ if {[catch {
   puts "eco: [expr {[llength [$block getInsts]] - [dict size $kept]}] cells added"
 
   # Drop the wires of every net whose pins changed or whose cells moved or changed size
+  # A net that step 2 made has no wires to drop, but is routed all the same; the log line counts both kinds.
   proc touched_nets {} {
-    global block kept pins
+    global block kept pins new_nets
     set touched {}
+    set new_nets 0
     foreach net [$block getNets] {
-      if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+      if {[$net isSpecial]} continue
+      if {[$net getWire] eq "NULL"} {
+        if {![dict exists $pins $net] && [llength [$net getITerms]] > 1} { incr new_nets }
+        continue
+      }
       set terms {}
       set moved 0
       foreach term [$net getITerms] {
@@ -282,7 +301,7 @@ if {[catch {
   }
   set touched [touched_nets]
   foreach net $touched { odb::dbWire_destroy [$net getWire] }
-  puts "eco: [llength $touched] nets to route again"
+  puts "eco: [llength $touched] routed nets with their wires dropped and $new_nets new nets to route"
   global_route -end_incremental
 
   # Route the touched nets

@@ -2,8 +2,8 @@
 #
 # Run by flow/eco.tcl. This session never starts the global router, whose incremental mode drops the wires
 # of the nets on a swapped cell. Each cell in 7_eco_swaps.txt (name, tab, new master) takes its SLVT or RVT twin,
-# which has the same outline and pins, so every wire stays as routed. The final database, DEF, netlist and
-# extraction are written and timed.
+# which has the same outline and pins, so every wire stays as routed, and the fillers are placed again. The final
+# database, DEF, netlist and extraction are written and timed.
 
 source flow/backend.tcl
 read_db $build_dir/6_final.odb
@@ -30,8 +30,21 @@ foreach line [split [read $stream] \n] {
 close $stream
 puts "eco: $count swaps applied to the routed database"
 
+# Fill again, so that the fillers beside a swapped cell take its threshold implant
+# The filler placer matches each gap's implant to its neighbours; left as they were, the LVT fillers beside an RVT
+# swap would differ from what step 2's refill gives (R21 refilled after a detailed route that changed nothing).
+# Fillers carry no wires, so the routing stays as it is.
+set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+  FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+if {$count} {
+  remove_fillers
+  filler_placement $fillers
+  check_placement -verbose
+  global_connect
+  check_supply_pins
+}
+
 # Write the final views
-set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 write_db $build_dir/final.odb
 write_def $build_dir/final.def
 write_verilog -remove_cells [concat $fillers [list $tap_cell]] $build_dir/final.v

@@ -57,12 +57,15 @@ $(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/1_synth.odb flow/floorplan.py flow/
 $(FLOW_BUILD)/3_pdn.odb: $(FLOW_BUILD)/2_floorplan.odb flow/pdn.tcl $(FLOW_COMMON)
 	$(OPENROAD) -log $(FLOW_LOGS)/3_1_pdn.log flow/pdn.tcl
 
-# Global placement and scan chains
-$(FLOW_BUILD)/3_place_global.odb: $(FLOW_BUILD)/3_pdn.odb flow/global_place.tcl flow/scan.py flow/place_check.tcl \
-		$(FLOW_COMMON)
+# Global placement, spare cells and scan chains
+# The spare groups are set down after global placement, so that the stitch puts their flops on the chains
+$(FLOW_BUILD)/3_place_global.odb: $(FLOW_BUILD)/3_pdn.odb flow/global_place.tcl flow/spares.py flow/scan.py \
+		flow/place_check.tcl $(FLOW_COMMON)
 	$(OPENROAD) -log $(FLOW_LOGS)/3_2_place_global.log flow/global_place.tcl
+	$(OPENROAD_PYTHON) -log $(FLOW_LOGS)/3_3_spares.log flow/spares.py \
+	  $(FLOW_BUILD)/3_1_place_global.odb $(FLOW_BUILD)/3_1_spares.odb $(FLOW_REPORTS)/spare_plan.txt
 	$(OPENROAD_PYTHON) -log $(FLOW_LOGS)/3_3_scan_stitch.log flow/scan.py stitch \
-	  $(FLOW_BUILD)/3_1_place_global.odb $(FLOW_BUILD)/3_2_place_scan.odb $(FLOW_REPORTS)/scan_chains.txt
+	  $(FLOW_BUILD)/3_1_spares.odb $(FLOW_BUILD)/3_2_place_scan.odb $(FLOW_REPORTS)/scan_chains.txt
 	$(OPENROAD) -log $(FLOW_LOGS)/3_4_place_check.log flow/place_check.tcl
 
 # Repair and detailed placement

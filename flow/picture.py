@@ -28,7 +28,10 @@ UNITS = [
     ("u_regfile", "#17becf", "register file\nu_regfile"),
     ("sram", "#404040", "SRAM macros\nu_map_N.g_macro[M]\n  .u_sram.u_macro"),
     ("clock_gate", "#ffe000", "clock gates, every unit\n*.u_icg"),
+    ("spare", "#ff00ff", "spare cell groups\nspare_gNN_*"),
 ]
+# Units that an older database may lack
+OPTIONAL = {"spare"}
 colours = {unit: colour for unit, colour, _ in UNITS}
 
 # Read the dump
@@ -45,7 +48,7 @@ for number, entry in enumerate(open(arguments.dump), 1):
         boxes[key].append(db.DBox(*(float(value) for value in values)))
     else:
         sys.exit(f"picture: {arguments.dump} line {number}: unknown entry '{entry.strip()}'")
-missing = [unit for unit, unit_boxes in boxes.items() if not unit_boxes]
+missing = [unit for unit, unit_boxes in boxes.items() if not unit_boxes and unit not in OPTIONAL]
 missing += [name for name, value in (("design", design), ("die", die)) if value is None]
 if missing:
     sys.exit(f"picture: {arguments.dump} has no {', '.join(missing)}")
@@ -84,6 +87,9 @@ for unit, unit_boxes in boxes.items():
     for box in unit_boxes:
         if unit == "clock_gate":
             box = db.DBox(box.center(), box.center()).enlarged(4 * pixel, 4 * pixel)
+        elif unit == "spare":
+            # A group's cells lie within a few microns, so each is drawn 3 pixels larger all round: a group is a blot
+            box = box.enlarged(3 * pixel, 3 * pixel)
         top.shapes(layers[unit]).insert(box)
 outline(die, 2 * pixel)
 

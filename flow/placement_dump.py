@@ -25,6 +25,8 @@ def unit_of(inst):
     master = inst.getMaster()
     if master.isBlock():
         return "sram"
+    if inst.getName().startswith("spare_g"):
+        return "spare"
     if master.getName().startswith("ICG"):
         return "clock_gate"
 
@@ -54,7 +56,7 @@ with open(dump_path, "w") as dump:
         dump.write(f"{unit} {box.xMin() / scale} {box.yMin() / scale} {box.xMax() / scale} {box.yMax() / scale}\n")
 
 # Check that every unit has registers in the block
-missing = [unit for unit, count in counts.items() if count == 0]
+missing = [unit for unit, count in counts.items() if count == 0 and unit != "spare"]
 if missing:
     sys.exit(f"placement_dump: no instances of {', '.join(missing)} in {database_path}")
 print("placement_dump:", ", ".join(f"{unit} {count}" for unit, count in counts.items()))

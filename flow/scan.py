@@ -54,7 +54,13 @@ def swap(block):
 
 
 def clock_group(inst):
-    """The clock gate or port that clocks a flop, through any buffers."""
+    """The clock gate or port that clocks a flop, through any buffers.
+
+    The two flops of a spare group (flow/spares.py) are a group of their own: their clocks come from the clock
+    port, and as part of the port's group they would be chained across the whole block.
+    """
+    if inst.getName().startswith("spare_g"):
+        return inst.getName().rsplit("_", 1)[0]
     net = inst.findITerm("CLK").getNet()
     for _ in range(32):
         if net is None:

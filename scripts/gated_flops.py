@@ -75,9 +75,15 @@ def main():
     outcomes = Counter()
     masters = Counter()
     ungated = []
+    spares = Counter()
     for inst in block.getInsts():
         master = inst.getMaster()
         if not master.isSequential() or master.isBlock() or master.getName().startswith(GATE_PREFIX):
+            continue
+        # Spare flops (flow/spares.py) are counted apart: they clock only in shift, behind their spare gates
+        if inst.getName().startswith("spare_g"):
+            pin = clock_pin(inst)
+            spares[trace(pin.getNet()) if pin else "no clock pin"] += 1
             continue
         masters[master.getName()] += 1
         pin = clock_pin(inst)
@@ -91,9 +97,16 @@ def main():
         check.cannot(f"no flops in {database}")
     gated = outcomes["gated"]
     share = gated / flops
-    gates = sum(1 for inst in block.getInsts() if inst.getMaster().getName().startswith(GATE_PREFIX))
-    check.say(f"{flops} flops ({', '.join(f'{count} {name}' for name, count in masters.most_common())}), "
+    gates = sum(1 for inst in block.getInsts() if inst.getMaster().getName().startswith(GATE_PREFIX)
+                and not inst.getName().startswith("spare_g"))
+    spare_gates = sum(1 for inst in block.getInsts() if inst.getMaster().getName().startswith(GATE_PREFIX)
+                      and inst.getName().startswith("spare_g"))
+    check.say(f"{flops} functional flops ({', '.join(f'{count} {name}' for name, count in masters.most_common())}), "
               f"{gates} clock gates")
+    spare_line = (f"spare flops, counted apart: {sum(spares.values())} "
+                  f"({', '.join(f'{count} {outcome}' for outcome, count in spares.most_common()) or 'none'}), "
+                  f"{spare_gates} spare clock gates")
+    check.say(spare_line)
     for outcome, count in outcomes.most_common():
         check.say(f"  {count:6d} {outcome}")
 
@@ -101,7 +114,7 @@ def main():
     report = folder / "gated_flops.txt"
     lines = [f"Flops behind a clock gate in {database}", "",
              f"flops          {flops}", f"behind a gate  {gated}", f"share          {100 * share:.2f}%",
-             f"limit          {100 * LIMIT:.0f}%", "", "Flops whose clock reaches no gate:"]
+             f"limit          {100 * LIMIT:.0f}%", "", spare_line, "", "Flops whose clock reaches no gate:"]
     report.write_text("\n".join(lines + sorted(ungated)) + "\n")
     check.say(f"report {report}")
 

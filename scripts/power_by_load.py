@@ -81,7 +81,12 @@ def power_script(folder, run, database, spef, libraries, estimate):
               "# Annotate the activity of the run and report power",
               f"read_saif -scope {SCOPE} {tcl_path(folder / (run + '.saif'))}",
               "report_activity_annotation",
-              "report_power -digits 6"]
+              "report_power -digits 6",
+              "",
+              "# The spare cells (flow/spares.py) and their clock leaf and delay cells one by one, to report them apart",
+              "set spare [get_cells -quiet {spare_g* clock_trunk_leaf_spare_g* clock_trunk_stage_spare_g*}]",
+              "puts \"spare cells: [llength $spare]\"",
+              "if {[llength $spare]} { report_power -instances $spare -digits 6 }"]
     script = folder / f"{run}.power.tcl"
     script.write_text("\n".join(lines) + "\n")
     return script
@@ -105,6 +110,22 @@ def read_report(check, run, text):
         except ValueError:
             check.cannot(f"unreadable {group} row in the {run} power report: {match.group(0)}")
     return rows, share
+
+
+def spare_power(check, run, text):
+    """Internal, switching, leakage and total power of the spare cells, in watts, and their count."""
+    count = re.search(r"^spare cells: (\d+)$", text, re.MULTILINE)
+    if not count:
+        check.cannot(f"no spare cell count in the {run} power log")
+    rows = re.findall(r"^\s*(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+((?:clock_trunk_(?:leaf|stage)_)?spare_g\S+)$", text,
+                      re.MULTILINE)
+    if len(rows) != int(count.group(1)):
+        check.cannot(f"{len(rows)} spare cell rows in the {run} power log for {count.group(1)} spare cells")
+    try:
+        sums = [sum(float(row[column]) for row in rows) for column in range(4)]
+    except ValueError:
+        check.cannot(f"unreadable spare cell row in the {run} power log")
+    return sums, len(rows)
 
 
 def sram_access(netlist_text, saif):
@@ -209,8 +230,9 @@ def main():
         if share < MIN_ANNOTATED:
             check.cannot(f"test={run} annotates only {100 * share:.1f}% of pins (at least {100 * MIN_ANNOTATED:.0f}%)")
         cells = [sum(rows[group][column] for group in GROUPS) for column in range(4)]
+        spare, spare_count = spare_power(check, run, logs[run])
         table[run] = {"internal": cells[0], "switching": cells[1], "leakage": cells[2], "total": cells[3],
-                      "macro": rows["Macro"][3], "annotated": share}
+                      "macro": rows["Macro"][3], "annotated": share, "spare": spare, "spare_count": spare_count}
         check.say(f"test={run}: standard cells {1e3 * cells[3]:.3f} mW, SRAM macros {1e3 * rows['Macro'][3]:.3f} mW "
                   f"(left out), {100 * share:.1f}% of pins annotated")
 
@@ -245,6 +267,13 @@ def main():
         lines.append(f"{run:<10} {1e3 * row['total']:>10.3f} {1e3 * row['internal']:>12.3f} "
                      f"{1e3 * row['switching']:>13.3f} {1e3 * row['leakage']:>11.3f} {100 * ratio:>11.1f}% {limit:>7} "
                      f"{access:>12} {srams[run]['estimate']:>13.2f}")
+    lines += ["", f"Spare cells and their clock leaf and delay cells, in the totals above ({table['workload']['spare_count']} "
+              "cells; the wire from each tap to a spare leaf is in the tap buffer's switching power, not apart):",
+              f"{'run':<10} {'total mW':>10} {'internal mW':>12} {'switching mW':>13} {'leakage mW':>11}"]
+    for run in RUNS:
+        spare = table[run]["spare"]
+        lines.append(f"{run:<10} {1e3 * spare[3]:>10.4f} {1e3 * spare[0]:>12.4f} {1e3 * spare[1]:>13.4f} "
+                     f"{1e3 * spare[2]:>11.4f}")
     text = "\n".join(lines) + "\n"
     output = folder.parent / "power_by_load.txt"
     output.write_text(text)

@@ -553,8 +553,6 @@ proc trunk_balance {{late_ps 20.0} {port_ps 30.0} {column_loads 8} {reach_um 60.
     set upper [[$inst findITerm A] getNet]
     set column_inst [[$upper getFirstOutput] getInst]
     lassign [gate_pin_xy [$column_inst findITerm Y]] column_x column_y
-    set branch_net [[$column_inst findITerm A] getNet]
-    lassign [gate_pin_xy [[[$branch_net getFirstOutput] getInst] findITerm Y]] branch_x branch_y
     foreach term [trunk_loads [[$inst findITerm Y] getNet]] {
       # Spare flops' leaves stay on their taps
       if {[string match *spare_g* [[$term getInst] getName]]} continue
@@ -569,9 +567,6 @@ proc trunk_balance {{late_ps 20.0} {port_ps 30.0} {column_loads 8} {reach_um 60.
       }
       lassign [gate_pin_xy $term] x y
       if {abs($x - $column_x) + abs($y - $column_y) > $reach_um} continue
-      # A lead buffer hangs on the branch net, so it must stand within lead_reach_um of the branch buffer too: a
-      # lead 75 um from its branch buffer saw 64.1 ps at TT on global routes (trial T20)
-      if {abs($x - $branch_x) + abs($y - $branch_y) > $lead_reach_um} continue
       set score [expr {max($late - $late_ps, $port_late - $port_ps)}]
       if {$score > 0} { lappend candidates [list $score $term $upper] }
     }
@@ -593,8 +588,19 @@ proc trunk_balance {{late_ps 20.0} {port_ps 30.0} {column_loads 8} {reach_um 60.
   dict for {upper sinks} $on_column {
     set column [[$upper getFirstOutput] getInst]
     set branch_net [[$column findITerm A] getNet]
+    set branch [[$branch_net getFirstOutput] getInst]
+    lassign [gate_pin_xy [$branch findITerm Y]] branch_x branch_y
     foreach group [trunk_groups $sinks 4 20.0] {
       lassign [trunk_centre $group] x y
+      # A lead buffer hangs on the branch net, so one whose loads lie more than lead_reach_um from the branch
+      # buffer stands on the way to them, lead_reach_um from the branch buffer, and its own net runs the rest: a
+      # lead 75 um from its branch buffer saw 64.1 ps at TT on global routes (trial T20), and leaving such loads
+      # without a lead left two port registers 50.2 ps after the mean at SS (R22's first run)
+      set reach [expr {abs($x - $branch_x) + abs($y - $branch_y)}]
+      if {$reach > $lead_reach_um} {
+        set x [expr {$branch_x + ($x - $branch_x) * $lead_reach_um / $reach}]
+        set y [expr {$branch_y + ($y - $branch_y) * $lead_reach_um / $reach}]
+      }
       set lead [trunk_buffer "[string map {column lead} [$column getName]]_[incr leads]" BUFx12f_ASAP7_75t_L \
         $x $y $branch_net]
       foreach sink $group {

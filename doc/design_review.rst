@@ -69,15 +69,15 @@ Where the tests run
 ======================================= ========================= =============================================
 Tests                                   Command                   Last recorded result
 ======================================= ========================= =============================================
-bench runs (``test=...``), all twelve   ``make bench``            pass in the sign-off bench check of R07, R09
-                                                                  and R21
+bench runs (``test=...``), all twelve   ``make bench``            pass in the sign-off bench check of R07, R09,
+                                                                  R21 and R22
 model checks (``tests/test_model_*``)   ``make test-model``       run by ``make test`` in CI; no run record
                                                                   lists them
 map unit bench on the kit's SRAM model  ``tests/unit/map/run.py`` ``make test-unit`` leaves out ``--kit``, so
                                         ``--kit``                 this case runs only when you ask for it
-four-state run from power-on            ``make check-four-state`` pass in R07, R09 and R21 (602 cycles)
+four-state run from power-on            ``make check-four-state`` pass in R07, R09, R21 and R22 (602 cycles)
 clock gate bench (``tests/gating/``),   ``make bench``            both runs pass in the sign-off checks design,
-``test=release`` and ``test=reset``                               bench, coverage and mutants of R18 and R21
+``test=release`` and ``test=reset``                               bench, coverage and mutants of R18, R21, R22
 ======================================= ========================= =============================================
 
 Surviving mutants
@@ -86,7 +86,8 @@ Surviving mutants
 The sign-off mutant checks of R11, R13 and R14 caught 28 of 30 mutants and 17
 of 20 control mutants, above the limits of 85% and 70%. R18, whose
 configuration adds the clock gate bench, caught 29 of 30 and 18 of 20, and
-so did R21 (release 1.3). Mutants 21, 103 and 108 survive in all five, as they did in R07 and R09. None of them changes an output
+so did R21 (release 1.3) and R22 (release 1.4), whose ``--release`` run
+names survivors 10, 21, 92, 103 and 108. Mutants 21, 103 and 108 survive in all of them, as they did in R07 and R09. None of them changes an output
 of the block, so no bench test can kill them, and each has a formal check
 of its own in ``tests/formal/`` that compares the design with the mutated
 design in a miter, with ``scan_en`` low.

@@ -28,28 +28,31 @@ variation on cells and nets (10% on the SRAMs, which have a typical view
 only). The jitter and skew that your clock brings to the block's pin must
 fit in that uncertainty. Scan shift uses the same pin at 100 MHz (10 ns).
 
-The block carries its own clock tree from ``clk`` to 10,152 clock pins
-(R07 to R21). Every port budget counts from the mean clock arrival at the block's
+The block carries its own clock tree from ``clk`` to 10,152 functional clock
+pins (R07 to R22) and, from release 1.4, the 164 spare flops' clock pins. Every port budget counts from the mean clock arrival at the block's
 registers, not from the pin. Treat ``clk`` as a sink with the mean
 insertion delay below, and balance your tree so that the chip registers
 that talk to the block see the edge when the block's registers see it on
-average. Sign-off holds the 183 port registers (R07 to R21) within
+average. Sign-off holds the 183 port registers (R07 to R22) within
 47.05 ps (5% of the period) of that mean at every corner.
 
 ====== ============== ===================== ======================== =======================
 Corner Conditions     Mean arrival at the   Earliest and latest      Port registers from
-                      registers (R21)       clock pin, rising (R21)  the mean, worst (R21)
+                      registers (R22)       clock pin, rising (R22)  the mean, worst (R22)
 ====== ============== ===================== ======================== =======================
-SS     0.63 V, 100 C  318.8 ps              207.4 to 391.9 ps        26.1 ps
-TT     0.70 V, 25 C   244.7 ps              160.5 to 298.1 ps        20.3 ps
-FF     0.77 V, 0 C    202.0 ps              133.4 to 246.8 ps        17.4 ps
+SS     0.63 V, 100 C  360.0 ps              264.1 to 421.6 ps        22.4 ps
+TT     0.70 V, 25 C   274.5 ps              204.3 to 321.2 ps        16.8 ps
+FF     0.77 V, 0 C    225.8 ps              170.3 to 264.8 ps        14.2 ps
 ====== ============== ===================== ======================== =======================
 
 The mean arrival is the sign-off command's ``clock_arrival_clk_func_*``
 figure, and the earliest and latest clock pins are the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk`` in the
-Liberty view of each corner. The trunk of release 1.3 took the mean down
-by about 270 ps at SS from release 1.2's tree, which put it at 587.8,
+Liberty view of each corner. Release 1.4's trunk has two more stages than
+release 1.3's (a riser and the spine repeaters), which put the mean 41 ps
+later at SS (R21: 318.8, 244.7 and 202.0 ps), so a chip tree balanced to
+release 1.3 must be balanced again. The trunk of release 1.3 took the mean
+down by about 270 ps at SS from release 1.2's tree, which put it at 587.8,
 435.7 and 349.9 ps (R18), so a chip tree balanced to release 1.2 must be
 balanced again. R14's tree put the mean at 569.1, 421.6 and
 338.1 ps, with clock pins from 435.6 to 733.4 ps at SS. R07's tree, which did not yet balance the
@@ -171,33 +174,40 @@ only.
 
 ============================ ============ =========== ======== =====================
 Load (bench run)             Standard     Share of    Limit    SRAM estimate
-                             cells (R21)  full load            (R21)
+                             cells (R22)  full load            (R22)
 ============================ ============ =========== ======== =====================
-full (``test=workload``)     29.359 mW    100%                 15.0 mW
-two of five channels         11.160 mW    38.0%       55%      8.5 mW
+full (``test=workload``)     30.066 mW    100%                 15.0 mW
+two of five channels         11.852 mW    39.4%       55%      8.5 mW
 (``test=partial``)
-idle, packet path alive      2.520 mW     8.6%        14%      5.9 mW
+idle, packet path alive      3.200 mW     10.6%       14%      5.9 mW
 (``test=idle``)
 ============================ ============ =========== ======== =====================
+
+The spare cells and their clock cells (the delay and leaf cell in front
+of each group's flops) take 0.446 mW of each load in R22, 0.367 mW of it
+internal power of the running spare clocks and 1.7 uW leakage; the wire
+from each tap to a spare leaf is in the tap buffer's switching power and
+not apart. R21 had no spares: 29.359 mW, 38.0% and 8.6%.
 
 The SRAM figures are estimates from the typical-only model and are not in
 the shares. The workload is taken at full access, ten macros at 1.5 mW
 each. The other loads are scaled by the share of cycles in which the
 macros' ``ce_in`` is high against the workload's (22.5% for the workload,
-12.7% for two channels and 8.8% at idle, in R21). At idle those accesses are the
+12.7% for two channels and 8.8% at idle, in R21 and R22). At idle those accesses are the
 map clear after reset, so a longer idle period would lower that figure.
 The macro's own Liberty model gives 7.798, 4.959 and 3.806 mW for the three
 loads (R07), which is also an estimate.
 
-The sign-off command's own figure for R21 is 52.1 mW on ``test=workload``
-in ``func`` at TT (R18: 55.7 mW), of which 6.35 mW is the clock network
-(R18: 9.76 mW, with release 1.2's tree). It holds 29.3 mW of standard cells and 22.8 mW of
+The sign-off command's own figure for R22 is 52.8 mW on ``test=workload``
+in ``func`` at TT (R21: 52.1 mW; R18: 55.7 mW), of which 6.81 mW is the
+clock network (R21: 6.35 mW; R18: 9.76 mW, with release 1.2's tree). It
+holds 30.0 mW of standard cells and 22.8 mW of
 macros, which is the 7.8 mW of the macro's Liberty model and the 15.0 mW
 that the limits add at 1.5 mW per macro, and the command marks it an
 estimate for that reason.
 
 The block's share of the static IR drop is 3% per rail, with 1.5 mW per
-SRAM. R21 measured 0.82% (5.76 mV) on ``VDD`` and 0.80% (5.59 mV) on
+SRAM. R22 measured 0.83% (5.79 mV) on ``VDD`` and 0.81% (5.64 mV) on
 ``VSS``, with ideal supplies at the M9 straps. Your grid's drop up to those
 straps adds to the block's, so keep 3% of your budget for the block.
 
@@ -347,9 +357,8 @@ on the release's own layout:
       keep = ["base_layers"]
 
    so that every cell, fill and tap of the change stands where the
-   release has it. Sign-off's ``frozen`` check accepted such a view of
-   release 1.3 against its own final layout (a trial run of the check
-   alone).
+   release has it. Sign-off's ``frozen`` check with this entry passes on
+   R22's own build (a run of that check alone).
 2. Synthesize the changed RTL, and map the difference onto spare cells of
    the groups nearest the changed logic: a flop for each new register bit,
    an ``AO22`` with an ``INV`` for each 2:1 mux, the logic gates for the
@@ -365,16 +374,20 @@ on the release's own layout:
 Sign-off and its limits
 -----------------------
 
-* Release 1.3 (commit 14517ae) is built by R21, one uninterrupted ``make
+* Release 1.4 (commit f80e6f8) is built by R22, one uninterrupted ``make
   signoff`` from a clean checkout of that commit, which gives SIGNOFF PASS
   (27 checks passed), and the sign-off command with ``--release`` on the
-  same build gives SIGNOFF PASS (28 checks passed). Release 1.2 (commit a5ed3a4, run R18) was
-  SIGNOFF PASS with release 1.2's tree builder.
-* The worst hold is +3.95 ps at FF and the worst setup +24.8 ps at SS
-  (R21), after three RVT swaps in the ECO.
+  same build gives SIGNOFF PASS (28 checks passed). DRC also ran on four more draws of
+  windows of that build (``--seed 11`` to ``14``): each passes, and with the default draw they cover 260 of the die's
+  504 windows. Release
+  1.3 (commit 14517ae, run R21) was SIGNOFF PASS with and without
+  ``--release``; release 1.2 (commit a5ed3a4, run R18) with release 1.2's
+  tree builder.
+* The worst hold is +3.89 ps at FF (a spare flop's scan input) and the
+  worst setup +18.5 ps at SS (R22), after twelve RVT swaps in the ECO.
 * The clock tree is the planned trunk of the specification (Clock trunk),
-  with a mean insertion delay of 318.8 ps at SS against 587.8 ps in
-  release 1.2. Balance your tree to the clock table above.
+  with a mean insertion delay of 360.0 ps at SS (release 1.3: 318.8 ps;
+  release 1.2: 587.8 ps). Balance your tree to the clock table above.
 * Power and IR drop through the SRAMs rest on the typical-only macro model
   and are estimates, and so is SRAM timing, which carries a 10% derate in
   its place.

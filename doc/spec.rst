@@ -343,7 +343,8 @@ columns    two ``BUFx24`` a column     the upper one on the lower band row for
                                        than eight taps gets two, each at the
                                        centre of its half of the taps
 leads      ``BUFx12f``                 beside at most four late loads within
-                                       20 um, on the branch net
+                                       20 um, or on the way to them 50 um from
+                                       the branch buffer, on the branch net
 taps       ``BUFx12f`` or ``BUFx8``    the centre of at most 12 loads within
                                        30 um, in one tap region
 gates      ``ICGx3`` to ``ICGx8DC``    sized to the loads left on their nets
@@ -359,17 +360,25 @@ leaves                                 cell on the nearest tap of their region
                                        (see `Spare cells`_)
 ========== =========================== =========================================
 
-On release 1.3's routed and extracted database (run R21) the clock leaves
+On release 1.3's routed and extracted database (run R21) the clock left
 the root buffer at 29.9 ps at SS, the spine buffer at 81.5 ps, the branch
-buffers at 115.4 to 133.2 ps, the column buffers at 146.3 to 193.1 ps and
-the lead buffers at 139.1 to 182.0 ps. Each trunk stage thus costs about
-30 to 60 ps at SS, more than the 30 ps of a ``BUFx12`` stage on 60 um of
-M5 that the derivation below assumes. The slowest stage is the east
-branch, whose net drives six column halves and three lead buffers over
-5.7 kohm, so that the inputs of column 3's buffers and of a lead buffer
-see up to 79.8 ps at SS (75.7 ps at TT). Those are trunk buffer inputs,
-not the register, macro and gate clock pins that the clock slew limit
-covers.
+buffers at 115.4 to 133.2 ps and the column buffers at 146.3 to 193.1 ps.
+Its east branch net drove six column halves and three lead buffers over
+5.7 kohm, so that the inputs of column 3's buffers and of a lead buffer saw
+up to 79.8 ps at SS (75.7 ps at TT), and the column nets of columns 2 and 3
+gave their taps up to 62.4 ps at TT: nine trunk buffer inputs over 60 ps,
+which the clock report of that release did not count. Release 1.4 keeps
+every trunk net within about 70 um of its driver: the riser halves the
+root's 106 um, the spine buffer sits midway between the outermost branches
+with a repeater a side, each branch serves at most two columns, a column
+half of more than eight taps is split, a channel's lower column buffer
+moves down by what its deepest tap lies beyond 50 um, and a lead buffer
+stands at most 50 um from its branch buffer, on the way to its loads if
+they lie farther. On R22's final database the own report counts every
+input pin on a clock net, 12,869 of them, and none is over 60 ps at TT
+(worst 52.6 ps, a fan buffer under a cascade section gate; trunk buffers at
+most 51.8 ps). The two added stages cost about 40 ps of insertion (see
+`Insertion delay`_).
 
 The root, spine, branch and column nets route with a non-default rule
 (``clock_trunk``) of twice the spacing at the minimum width on M4 to M7.
@@ -466,14 +475,17 @@ parasitics. Splitting gates into small local groups under the tree
 builder (R17, trials B and E) cut the mean to 530 ps on global routes but
 raised the idle power over its limit.
 
-The trunk gets closer. In run R21 (release 1.3) the mean is 318.8 ps at
+The trunk gets closer. In run R21 (release 1.3) the mean was 318.8 ps at
 SS on routed parasitics (226.1 to 387.7 ps), 244.7 ps at TT and 202.0 ps
 at FF, with 0.6 ps a register of port-balance padding and no other. It
-stays above the derived 300 ps because each trunk stage costs 30 to 60 ps
+stayed above the derived 300 ps because each trunk stage cost 30 to 60 ps
 at SS rather than 30 ps (see `Clock trunk`_), and because the fan buffers
 under top gates of registers alone add a cell to those registers to
 spare hold buffers. Run R20, with one buffer a column and no such fans,
-had 325.0 ps.
+had 325.0 ps. Release 1.4 adds a riser and the spine repeaters, two stages
+on every path, so that no trunk net drives a pin over 60 ps: in run R22
+the mean is 360.0 ps at SS (284.0 to 417.7 ps), 274.5 ps at TT and 225.8 ps
+at FF, still with 0.6 ps a register of padding.
 
 Scan
 ~~~~
@@ -568,7 +580,10 @@ a little. A group's cells are set down in three rows about its point and
 legalized with everything else. The limit is that no register lies more
 than 25 um (Manhattan, from its centre to the centre of the group's cells)
 from a whole group, and the spares take 1% to 3% of the placed cell area.
-The stage writes its plan to ``reports/spare_plan.txt``.
+The stage writes its plan to ``reports/spare_plan.txt``. In run R22 it set
+82 groups down, 50 on the grid and 32 added for reach: 1,640 cells in
+211.6 um2, 1.83% of the placed cell area, with every register within
+20.7 um of a whole group on the final database (``make check-spares``).
 
 *How they are tied.* Every input of the logic gates and delay cells, every
 input of the spare clock gate (its clock, enable and test enable) and the

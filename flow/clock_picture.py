@@ -178,7 +178,7 @@ write(f"{design} clock tree, {arguments.title}", db.DPoint(die.center().x, die.t
 LEGEND = [
     ("port", 16, None, "clock port clk"),
     ("trunk_marker", 14, "trunk_wire",
-     f"root, riser, spine, branches\n{counts['root']} + {counts.get('riser', 0)} + {counts['spine']} + "
+     f"root, riser, spine,\nbranches: {counts['root']} + {counts.get('riser', 0)} + {counts['spine']}\n+ "
      f"{counts['branch']} buffers"),
     ("trunk_marker", 11, "column_wire", f"column halves, {counts['column']}\nclock_trunk_column<N>_*"),
     ("tap_marker", 10, "column_wire", f"lead buffers, {counts['lead']}\nclock_trunk_lead*"),

@@ -109,4 +109,26 @@ R21   14517ae   make signoff      +24.8 ps   0           +11.1 ps SS, 0         
                 SIGNOFF PASS;
                 --release
                 PASS)
+R22T  cb9a07c   spares and trunk  +2.8 ps    not read    +18.1 ps SS, 0         0     not read     r22_release_1_4.rst
+                trials T15 to     (T22,                  +10.0 ps FF            (T22)
+                T22 to global     global                 (T22, global
+                route; T22        route)                 route)
+                routed: six
+                sign-off checks
+                and four DRC
+                seeds PASS
+                (side folders)
+R22a  cb9a07c   make signoff      +20.4 ps   0           +12.0 ps SS, 0         0     25,852       r22_release_1_4.rst
+                (clean checkout,                         +4.6 ps FF
+                one pass;
+                SIGNOFF FAIL:
+                clocks, port
+                skew 52.5 ps)
+R22   f80e6f8   make signoff      +18.5 ps   0           +19.2 ps SS, 0         0     25,812       r22_release_1_4.rst
+                (clean checkout,                         +3.89 ps FF
+                one uninter-
+                rupted pass;
+                SIGNOFF PASS;
+                --release
+                PASS)
 ===== ========= ================= ========== =========== ============ ========= ===== ============ =========================

@@ -24,10 +24,10 @@ DR-3      serious  A map read in the first cycle after reset     Reads of a chan
                    reaches the macro before the clear, and       result 1 without touching the macros, so the  and 4095 at *r*, *r + 255*, *r + 256*)
                    giving reads priority stretches the clear.    clear takes exactly 256 cycles.
 DR-4      serious  sin of a quarter turn rounds to 2048, which   The rotator rounds, clamps each part to       ``tests/test_model_dr4.py`` (every entry, both
-                   wraps to -2048; a rounded zero can lie        -2048..2047 and then moves the larger part    modes, every legal k); ``test=stability``
-                   outside the unit circle and the pole with     toward zero until the squared magnitude is    (entries 1024 and 3781 at k = 12, full-scale
-                   it at k = 12.                                 at most 2^22. Loop products round toward      noise)
-                                                                 zero. Legal k is 2 to 12, with a status bit.
+                   wraps to -2048; a rounded zero can lie        -2047..2047 and then moves the larger part    modes, every legal k; zero input after noise
+                   outside the unit circle and the pole with     toward zero until the squared magnitude is    falls to zero); ``test=stability`` (entries
+                   it at k = 12.                                 below 2^22. Loop products round toward        1024 and 3781 at k = 12, full-scale noise,
+                                                                 zero. Legal k is 2 to 12, with a status bit.  then zero input until every output is zero)
 DR-5      serious  Shadow writes of the shared rotator straddle  Per-channel ready bit set once every shadow   ``test=retune``
                    the symbol start, so some sections swap and   bank is written, taken by the symbol-start
                    others do not.                                sample, and a swap bit that travels with it.

@@ -137,8 +137,10 @@ The removed magnitude of the sample is
 step 1, and is zero when the bank in use for the sample is disabled.
 
 A disabled section therefore passes ``x`` unchanged, and its removed
-magnitude is zero. The rounding toward zero keeps the loop from gaining
-energy for every legal ``k``.
+magnitude is zero. Every zero lies strictly inside the unit circle
+(Retune), so with the rounding toward zero ``|G| < |Y|`` for every nonzero
+``Y`` and every legal ``k``: the loop never gains energy, and a section's
+response to zero input falls to zero.
 
 Symbol start, swap and release
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -475,9 +477,10 @@ centre of the entry's 50 kHz band. The rotator computes it as follows.
    otherwise ``x, y, z = x + (y >> i), y - (x >> i), z + T[i]``.
 3. ``c = (x + 16) >> 5`` and ``s = (y + 16) >> 5``.
 4. By quadrant ``q`` = 0, 1, 2, 3 the zero is ``(c, s)``, ``(-s, c)``,
-   ``(-c, -s)``, ``(s, -c)``, and each part is clamped to -2048 to 2047.
+   ``(-c, -s)``, ``(s, -c)``, and each part is clamped to -2047 to 2047.
 5. While ``zr^2 + zi^2 > 2^22``, the part with the larger magnitude (the
-   real part on a tie) moves one step toward zero.
+   real part on a tie) moves one step toward zero. Every zero then has
+   ``zr^2 + zi^2 < 2^22``: it lies strictly inside the unit circle.
 
 The table ``T`` is 131072, 77376, 40884, 20753, 10417, 5213, 2607, 1304,
 652, 326, 163, 81, 41, 20, 10, 5.

@@ -86,8 +86,9 @@ def rotate(angle):
         real, imag = -cosine, -sine
     else:
         real, imag = sine, -cosine
-    real = sat(real, 12)
-    imag = sat(imag, 12)
+    # clamp each part to -2047..2047, so that no zero lies on the unit circle
+    real = max(-2047, min(2047, real))
+    imag = max(-2047, min(2047, imag))
 
     # pull inside the unit circle
     while real * real + imag * imag > 1 << 22:

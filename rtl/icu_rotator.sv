@@ -59,9 +59,10 @@ module icu_rotator (
     fast_add = half ^ {generate_bits[23:0], carry_in};
   endfunction
 
+  // Clamp to -2047..2047, so that a zero on an axis lies inside the unit circle
   function automatic logic [11:0] clamp(input logic [13:0] value);
-    if (value[13] && value[12:11] != 2'b11) begin
-      clamp = 12'h800;
+    if (value[13] && (value[12:11] != 2'b11 || value[10:0] == 11'd0)) begin
+      clamp = 12'h801;
     end else if (!value[13] && value[12:11] != 2'b00) begin
       clamp = 12'h7ff;
     end else begin
@@ -444,6 +445,6 @@ module icu_rotator (
 
   a_zero_inside: assert property (@(posedge clk) disable iff (!rst_q_n)
     !(bank_wr_valid_q && bank_wr_enable) || ($signed(bank_wr_zr) * $signed(bank_wr_zr)
-      + $signed(bank_wr_zi) * $signed(bank_wr_zi) <= 32'sh400000));
+      + $signed(bank_wr_zi) * $signed(bank_wr_zi) < 32'sh400000));
 
 endmodule

@@ -169,8 +169,8 @@ class Run:
         bisect.insort(self.smp_times[channel], t)
         return t
 
-    def fill_smp(self, start, end, channels, gap=28):
-        """Fills free cycles with samples of the channels, oldest channel first."""
+    def fill_smp(self, start, end, channels, gap=28, data=None):
+        """Fills free cycles with samples of the channels, oldest channel first (data None: noise and tones)."""
         last = {}
         for channel in channels:
             times = self.smp_times[channel]
@@ -187,7 +187,7 @@ class Run:
             ready = [c for c in channels if self.smp_free(t, c)]
             if ready:
                 channel = min(ready, key=lambda c: (last[c], c))
-                self.put_smp(t, channel)
+                self.put_smp(t, channel, data=data)
                 last[channel] = t
 
     def eq_free(self, t, channel):
@@ -1667,6 +1667,10 @@ def build_floor():
 
 
 
+ZERO_SAMPLES = 8192
+ZERO_HELD = 2048
+
+
 def build_stability():
     run = Run("stability", 21)
     entries = [1024, 3781]
@@ -1693,7 +1697,25 @@ def build_stability():
     run.noise = (start, end, 0x1D872B41, 64)
     run.signature_start = start
     run.noise_bound = 4096
-    t = end + 20
+
+    # Zero input after the noise: every zero lies strictly inside the unit circle, so the output of each notched
+    # channel falls to zero and stays there. Each channel gets ZERO_SAMPLES zero samples and must end on at least
+    # ZERO_HELD zero outputs in a row.
+    quiet = end + (5 * ZERO_SAMPLES * 28 + 26) // 27 + 5
+    run.fill_smp(end, quiet, range(5), data=0)
+
+    def check():
+        for channel in range(5):
+            outputs = [out for presented, c, _source, out in run.changes if c == channel and end <= presented < quiet]
+            nonzero = [index for index, out in enumerate(outputs) if out]
+            held = len(outputs) - (nonzero[-1] + 1 if nonzero else 0)
+            print(f"stability: channel {channel}: {len(outputs)} zero input samples, last nonzero output at "
+                  f"{nonzero[-1] if nonzero else None}, {held} zero outputs at the end", flush=True)
+            run.require(len(outputs) >= ZERO_SAMPLES and held >= ZERO_HELD,
+                        f"zero input: channel {channel} ends on {held} zero outputs of {len(outputs)} samples, "
+                        f"wanted at least {ZERO_HELD} of at least {ZERO_SAMPLES}")
+    run.checks.append(check)
+    t = quiet + 20
     for channel in range(5):
         for section in range(SECTIONS):
             t = run.read(channel, NOTCH + section, t + 1, tag=f"end notch {channel} {section}")

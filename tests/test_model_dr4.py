@@ -42,15 +42,15 @@ def zeros(mode8k):
 
 
 def test_zero_magnitude_and_range():
-    print("every entry, both modes: |z|^2 <= 2^22, parts in [-2048, 2047], |z| >= 1 - 2^-11, "
+    print("every entry, both modes: |z|^2 < 2^22, parts in [-2047, 2047], |z| >= 1 - 2^-11, "
           f"error to the exact point <= {ZERO_ERROR_LSB} LSB")
     for mode8k in (0, 1):
         angles, parts = zeros(mode8k)
         real = parts[:, 0]
         imag = parts[:, 1]
         squared = real * real + imag * imag
-        assert squared.max() <= 1 << 22, (mode8k, int(np.argmax(squared)))
-        assert real.min() >= -2048 and real.max() <= 2047 and imag.min() >= -2048 and imag.max() <= 2047
+        assert squared.max() < 1 << 22, (mode8k, int(np.argmax(squared)))
+        assert real.min() >= -2047 and real.max() <= 2047 and imag.min() >= -2047 and imag.max() <= 2047
         assert np.sqrt(squared.min()) / 2048 >= SMALLEST_MAGNITUDE
         theta = 2 * np.pi * angles / 65536
         error = np.hypot(2048 * np.cos(theta) - real, 2048 * np.sin(theta) - imag)
@@ -105,14 +105,14 @@ def test_full_scale_noise_bounded():
     assert blocks.max() <= 1.1 * input_rms
     assert saturated.max() <= 2 * saturated.min() + 1e-3
 
-    # let the loop ring down
+    # zero input: every zero lies strictly inside the unit circle, so the output falls to zero and stays there
     tail = []
     for _ in range(40_000):
         out_re, out_im, _mask = cascade.process(0, 0, 0, False, False, 0, 1)
         tail.append(max(abs(out_re), abs(out_im)))
-    print(f"  largest output part over the last 4096 zero inputs: {max(tail[-4096:])} LSB")
-    assert max(tail[-4096:]) <= 256
-
+    last = max((n for n, value in enumerate(tail) if value), default=-1)
+    print(f"  zero input: last nonzero output part at zero sample {last} of {len(tail)}")
+    assert last < len(tail) - 4096, last
 
 if __name__ == "__main__":
     for name, function in list(globals().items()):

@@ -62,7 +62,7 @@ def test_rotator_table_and_angles():
     assert angle_word(2048, 0) == 0 and angle_word(2049, 0) == 16 and angle_word(0, 0) == 0x8000
     assert angle_word(2048, 1) == 4 and angle_word(2047, 1) == 0xFFF4
     known = {
-        (2048, 0): (2047, 0), (1024, 0): (0, -2048), (3072, 0): (0, 2047), (0, 0): (-2048, 0),
+        (2048, 0): (2047, 0), (1024, 0): (0, -2047), (3072, 0): (0, 2047), (0, 0): (-2047, 0),
         (2560, 0): (1448, 1448), (1536, 0): (1448, -1448),
     }
     for (entry, mode8k), zero in known.items():

@@ -51,8 +51,8 @@ def rotate(angle):
     c = (x + 16) >> 5
     s = (y + 16) >> 5
     zr, zi = [(c, s), (-s, c), (-c, -s), (s, -c)][quadrant]
-    zr = max(-2048, min(2047, zr))
-    zi = max(-2048, min(2047, zi))
+    zr = max(-2047, min(2047, zr))
+    zi = max(-2047, min(2047, zi))
     while zr * zr + zi * zi > 1 << 22:
         if abs(zr) >= abs(zi):
             zr += -1 if zr > 0 else 1

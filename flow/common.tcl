@@ -13,6 +13,21 @@ proc read_libraries {} {
   foreach lib [concat $slow_libs [list $macro_lib]] { read_liberty $lib }
 }
 
+# Write the netlist of the database in memory without its physical-only cells
+# A master of type spacer (fillers and decaps), well tap, antenna or end cap has no Liberty view, so it is left
+# out by its type, whatever its threshold flavour.
+proc write_logical_verilog {path} {
+  set physical {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL ENDCAP}} {
+        lappend physical [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $physical $path
+}
+
 # Read a stage's database with its views, constraints and wire models
 proc load_stage {stage} {
   global build_dir platform_dir dont_use_cells

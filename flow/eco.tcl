@@ -16,7 +16,7 @@ proc write_final {} {
   global build_dir fillers tap_cell platform_dir
   write_db $build_dir/final.odb
   write_def $build_dir/final.def
-  write_verilog -remove_cells [concat $fillers [list $tap_cell]] $build_dir/final.v
+  write_logical_verilog $build_dir/final.v
 }
 
 # Extract the final database and report on it

@@ -47,7 +47,7 @@ if {$count} {
 # Write the final views
 write_db $build_dir/final.odb
 write_def $build_dir/final.def
-write_verilog -remove_cells [concat $fillers [list $tap_cell]] $build_dir/final.v
+write_logical_verilog $build_dir/final.v
 
 # Extract, then time with each corner's views (as load_corners does, without reading the database again)
 define_process_corner -ext_model_index 0 X

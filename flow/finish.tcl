@@ -36,7 +36,7 @@ check_supply_pins
 # The extraction below drops the router's patches, so these are written first.
 write_db $build_dir/6_final.odb
 write_def $build_dir/6_final.def
-write_verilog -remove_cells [concat $fillers [list $tap_cell]] $build_dir/6_final.v
+write_logical_verilog $build_dir/6_final.v
 
 # Extract
 define_process_corner -ext_model_index 0 X

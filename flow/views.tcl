@@ -12,7 +12,7 @@ switch $view {
   abstract {
     load_corners final {slow}
     write_abstract_lef -bloat_occupied_layers $views/$top.lef
-    write_verilog -remove_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL TAPCELL_ASAP7_75t_L} $views/$top.v
+    write_logical_verilog $views/$top.v
     foreach corner {slow typical fast} {
       file copy -force $build_dir/final.spef $views/${top}_$corner.spef
     }

@@ -6,14 +6,17 @@ ingress on the five downstream OFDM channels of the chip. You place it with
 the down-converters to its west, the FFT engines to its east, and the
 equalizers and LLR demappers to its north. It has one clock, one
 synchronous reset, two streams in, two streams out, eight scan chains, and
-its supply on M9. Every port goes straight into or out of a register, and
-neither stream has backpressure. The streams themselves are specified in
-the interface document.
+its supply on M9. Every output is driven straight from a register. Every
+input goes into a port register; the two valids, and the opcode and address
+bits of ``s_eq``, also reach clock-gate enables within the same budget (the
+specification, Port budgets). Neither stream has backpressure. The streams
+themselves are specified in the interface document.
 
-Release 1.3 of the block is signed off, with the limits that `Sign-off and
+Release 1.4 of the block is signed off, with the limits that `Sign-off and
 its limits`_ lists. Each figure
-below names its run. R21 is the ``make signoff`` run from a clean checkout
-of commit 14517ae, which is release 1.3, R18 one of commit 30fae38, which
+below names its run. R22 is the ``make signoff`` run from a clean checkout
+of commit f80e6f8, which is release 1.4, R21 one of commit 14517ae, which
+is release 1.3, R18 one of commit 30fae38, which
 built release 1.2, R14 one of release 1.1 (commit
 36667b1), R13 one of release 1.0 (commit b590cbc),
 R11 an earlier one of commit e874459, and R07 one of commit 8e16018
@@ -75,8 +78,8 @@ port registers reset on ``rst_n`` itself, so a beat that you present in the
 first cycle with ``rst_n`` high is accepted. Both ``tvalid`` outputs are low
 from the cycle after the first edge at which ``rst_n`` is sampled low.
 After reset the block clears the maps of every channel in 256 cycles, and
-until then it answers error vectors with the clearing bit and map reads
-with result 1.
+until then it answers map reads with result 1; error vectors get the down
+bit, since every channel is down.
 
 Pin map
 -------

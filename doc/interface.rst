@@ -21,7 +21,10 @@ in a cycle in which ``tvalid`` is high. Cycle *n* is the cycle in which you
 present an input. The input is sampled at the edge that ends cycle *n*.
 A latency of *L* means that the output beat of an input presented in cycle
 *n* is presented in cycle *n + L*. Every output is driven straight from a
-register, and every input goes straight into a register.
+register. Every input goes into a port register; ``s_smp_tvalid`` and
+``s_eq_tvalid``, and the opcode and address bits of ``s_eq``
+(``s_eq_tuser[4]``, ``s_eq_tdata[47:44]`` and ``s_eq_tdata[39:32]``), also
+reach clock-gate enables in the same cycle.
 
 Neither stream has backpressure. Outputs hold their data and ``tuser``
 while their ``tvalid`` is low.
@@ -44,8 +47,10 @@ Name                          Value                                        At 2 
 ``T_CLEAR``                   256 cycles                                   256
 ============================= ============================================ ==============
 
-The block is built with two sections, the value that brings it nearest
-its planned size, so you see the values of the last column.
+The plan is four sections a channel, and two to six are accepted. The
+block is built with two, since four synthesized to 122,697 cells when the
+count was chosen (commit 7e005ff), over the ceiling of 100,000, so you see
+the values of the last column.
 
 Ports
 -----
@@ -141,6 +146,10 @@ magnitude is zero. Every zero lies strictly inside the unit circle
 (Retune), so with the rounding toward zero ``|G| < |Y|`` for every nonzero
 ``Y`` and every legal ``k``: the loop never gains energy, and a section's
 response to zero input falls to zero.
+
+The zero's 12-bit parts limit a notch's depth at the centre of its entry
+to at least 32 dB for ``k`` up to 5, and 26.9, 21.1, 15.5, 10.3, 6.1, 3.1
+and 1.5 dB for ``k`` = 6 to 12.
 
 Symbol start, swap and release
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -288,7 +297,9 @@ Address Name        Access Fields                                             Re
 0x0A    FLOOR       ro     [11:0] floor code                                  see text
 0x0F    GSTATUS     w1c    global, sticky: [0] eq_channel, [1] smp_channel    0
 0x10+s  NOTCH *s*   ro     [15] occupied, [14] held off, [11:0] entry of      0
-                           section *s*, for *s* below N (tracker's view)
+                           section *s*, for *s* below N (tracker's view);
+                           a free section shows the entry it last held,
+                           zero after reset or a tracker reset
 ======= =========== ====== ================================================== ===========
 
 A write to STATUS or GSTATUS clears the bits that you write as one. An event in
@@ -314,9 +325,13 @@ presented in cycle *w* or earlier that it has not taken in.
 A configuration write applies from the next beat in stream order. The
 tracker's state (``NOTCH`` *s*, ``COUNT`` and ``STATUS.retune_skip``)
 shows a sweep close presented in cycle *e* to reads presented in cycle
-*e + 6* or later. The sample-side bits ``smp_rate`` and ``smp_channel``
-show a bad sample presented in cycle *s* to reads presented in cycle
-*s + 1* or later.
+*e + 6* or later. Reads presented earlier show the state before the close,
+and a STATUS write presented before *e + 6* does not clear the
+``retune_skip`` that the close sets. The sample-side bits ``smp_rate`` and
+``smp_channel`` show a bad sample presented in cycle *s* to reads presented
+in cycle *s + 1* or later, not to a read or a write's response presented in
+cycle *s*. The other status bits show a beat's event to every later beat in
+stream order.
 
 When several results apply to one configuration packet, the first of
 channel (6), rate (5), opcode (2) is returned, and otherwise address (3),
@@ -402,7 +417,8 @@ Map clear
 
 After reset the map of every channel is cleared, and after a CTRL write
 that brings a channel up or changes its mode that channel's map is cleared.
-A clear writes every entry to zero in ``T_CLEAR`` cycles. Beats of the
+A clear writes every entry to zero in ``T_CLEAR`` cycles, and runs to the
+end of its window even if the channel goes down in it. Beats of the
 channel presented in the clear window are answered from the clear:
 
 * after reset: cycles *r* to *r + 255*, where *r* is the first cycle in
@@ -460,7 +476,9 @@ the new zero and the channel's ``k`` for the sections given a candidate,
 and disable for the rest. The swap takes effect on the first accepted
 symbol-start sample of the channel presented in cycle *e + T_RETUNE* or
 later, and every section swaps on that same sample. A retune is pending
-from its close until ``L_SMP`` cycles after the cycle of that sample.
+from its close until ``L_SMP`` cycles after the cycle of that sample: a
+close presented ``L_SMP`` or more cycles after the swap sample finds no
+retune pending, the same boundary as the release intake of step 3.
 ``COUNT.retunes`` counts scheduled retunes and ``COUNT.releases`` the
 releases taken in at step 3. ``COUNT`` is cleared only by reset, not by a
 CTRL write.
@@ -516,7 +534,8 @@ retune and the symbol-start sample         swap on the first accepted symbol-sta
                                            closing beat
 release and the next close                 taken in by closes presented ``L_SMP`` or more
                                            cycles after the releasing symbol start
-second close while a retune is pending     no new peaks given, ``retune_skip`` set
+second close while a retune is pending     no new peaks given; ``retune_skip`` set when step
+                                           4 would have given a section a candidate
 reset and traffic                          beats in flight are lost; the first beat in the
                                            first cycle with ``rst_n`` high is accepted
 clear of a STATUS bit and a new event      the bit stays set

@@ -254,10 +254,14 @@ SRAM row, and the trunk rises from there into the middle band.
 Gating is in three levels.
 
 * Root: one gate for the cascade, one for the map side and detector, one
-  for the trackers and rotator, and one inside each SRAM wrapper. These
-  gates see the earliest clock, so their enables come from a flop placed
-  beside the gate and computed one cycle ahead. Each stays open while any
-  valid is in flight in its unit and while ``rst_q_n`` is low.
+  for the trackers and rotator, and one inside each SRAM wrapper. The
+  first three see the earliest clock, so their enables come from a flop
+  computed one cycle ahead; the trackers' flop (``tracker_enable``) decodes
+  ``s_eq_tvalid``, ``s_eq_tuser[4]``, ``s_eq_tdata[47:44]`` and
+  ``s_eq_tdata[39:32]`` straight from the port. The SRAM wrapper's gate
+  (``u_macro_gate``) takes its enable, the macro's read or write enable,
+  decoded from the beat bus in the cycle it is used. Each stays open while
+  any valid is in flight in its unit and while ``rst_q_n`` is low.
 * Middle: per channel and per section, for the coefficient banks, the
   stored products and the map controllers' state.
 * Leaves: each pipeline register group, enabled by its valid.
@@ -808,8 +812,13 @@ Ports                     Outside       Inside       What the inside time must h
 ``m_ers_*``, ``scan_out`` 425 ps        488 ps       clock to output, wire to the pins
 ========================= ============= ============ ===================================
 
-Every port goes straight into or out of a register, so each of these paths
-holds one register, a buffer and a wire. A port register that is clocked
+Every output is driven straight from a register, and every input goes into
+a port register, so each of these paths holds one register, a buffer and a
+wire. The two valids, and the opcode and address bits of ``s_eq``, also
+reach clock-gate enables: ``s_smp_tvalid`` and ``s_eq_tvalid`` the enables
+of their port gates, and the ``s_eq`` bits the trackers' enable flop (see
+`Clocking`_); sign-off times these paths within the same budgets. A port
+register that is clocked
 *w* ps late or early moves its path by *w*, and the chip times the path
 against the mean. Sign-off therefore holds every register on a port path
 within 5% of the period (47.05 ps) of the mean clock arrival at every

@@ -80,7 +80,8 @@ def main():
         master = inst.getMaster()
         if not master.isSequential() or master.isBlock() or master.getName().startswith(GATE_PREFIX):
             continue
-        # Spare flops (flow/spares.py) are counted apart: they clock only in shift, behind their spare gates
+        # Spare flops (flow/spares.py) are counted apart: they are clocked in function and in shift, on a leaf
+        # buffer of their own behind no clock gate (the specification, Spare cells)
         if inst.getName().startswith("spare_g"):
             pin = clock_pin(inst)
             spares[trace(pin.getNet()) if pin else "no clock pin"] += 1

@@ -1,13 +1,14 @@
 # Gladstone-ICU
 
 Gladstone-ICU is the downstream OFDM ingress and LTE interference canceller
-of a DOCSIS 4.0 modem. One instance serves five time-interleaved channels:
-a cascade of complex notch sections on the sample path, an error-power lane
-and interference map in ten 256x128 SRAMs, a detector with a running noise
-floor, a peak tracker with an iterative rotator that retunes the notches,
-and a packet interface for configuration and map readback. It is built in
-ASAP7 for 1.0625 GHz (941 ps) at the slow corner with fine-grained clock
-gating, and laid out flat.
+of a DOCSIS 4.0 modem. One instance serves five time-interleaved channels: a
+cascade of complex notch sections on the sample path (built with two
+sections a channel; the plan is four, and two to six are accepted), an
+error-power lane and interference map in ten 256x128 SRAMs, a detector with
+a running noise floor, a peak tracker with an iterative rotator that retunes
+the notches, and a packet interface for configuration and map readback. It
+is built in ASAP7 for 1.0625 GHz (941 ps) at the slow corner with
+fine-grained clock gating, and laid out flat.
 
 ![Routed layout](runs/routed.png)
 
@@ -201,7 +202,8 @@ are estimates.
 | subcarriers per thousand cycles | at least 963 | 964 | R22 |
 | line and branch coverage | 90% | 99.9%, 98.8% | R22 |
 | mutants caught | 26 of 30, 14 of 20 | 29 of 30 (96.7%), 18 of 20 (90%), with the clock gate bench | R22 |
-| cells | about 50,000 (ceiling 100,000) | 82,125 synthesized, 88,568 logic cells placed (1,640 spare cells among them) | R22 |
+| notch sections per channel | planned 4, accepted 2 to 6 | 2: 82,125 cells synthesized at two sections (R22); four synthesized to 122,697 cells when the count was chosen (commit 7e005ff), over the ceiling | R22 |
+| cells | about 50,000 (ceiling 100,000) | 82,125 synthesized at two sections, half the planned four; 88,568 logic cells placed (1,640 spare cells among them) | R22 |
 | die, core | derived | die 276.912 x 173.070 um (47,925.2 um2, goal at most 47,926); core 270.0 x 168.75 um | R22 |
 | aspect ratio, utilization | 1.6, 53% | 1.600, 52.90% at floorplan, 56.7% placed after routing | R22 |
 | setup at SS, TT, FF, routed | 0 | +18.5, +167.5, +231.3 ps | R22 |

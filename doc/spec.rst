@@ -509,7 +509,13 @@ hops with up to 114 ps of skew at FF. The groups (313 in R10's netlist) are
 ordered in eight vertical stripes by their centroids, up one stripe and
 down the next, and each group's flops run in columns 10 um wide. That
 leaves 312 hops between groups. Each chain then takes an equal share of
-the sequence, so a chain can start or end inside a group.
+the sequence, so a chain can start or end inside a group. A chain's first
+and last flops are port registers, which sign-off holds within 47.05 ps of
+the mean clock arrival (see `Port budgets`_), and the port balance moves a
+register only where it hangs on the trunk: ungated, a spare flop, or under
+a gate that the trunk clocks, not under a nested gate. Where an end of a
+chain falls on a flop that does not, the nearest flop of the chain that
+does takes that end (``flow/scan.py``).
 
 Once the clock gates are split by side of the SRAMs (see `Clocking`_), a
 gate's flops no longer share one branch, so the chains are taken apart and

@@ -77,6 +77,44 @@ def clock_group(inst):
     sys.exit(f"scan: no clock source found for {inst.getName()}")
 
 
+def on_trunk(block, group, cache):
+    """Whether a clock group hangs on the trunk: ungated, a spare group, or under a gate clocked from the port.
+
+    A flop under a gate that another gate clocks (a nested gate) is not: the port balance (flow/port_clock.tcl)
+    neither raises such a gate nor gives its flops a leaf buffer above it.
+    """
+    if group == "clock port" or group.startswith("spare_g"):
+        return True
+    if group not in cache:
+        gate = block.findInst(group)
+        if gate is None or gate.findITerm("CLK") is None:
+            sys.exit(f"scan: clock group {group} has no gate with a clock pin")
+        cache[group] = clock_group(gate) == "clock port"
+    return cache[group]
+
+
+def trunk_ends(block, members, owner, cache):
+    """A chain's flops with its first and last on the trunk: the nearest such flop moves to an end that is not.
+
+    The first and last flops of a chain are port registers (scan_in, scan_out), which sign-off holds within
+    47.05 ps of the mean clock arrival, so they must be flops that the port balance can move.
+    """
+    trunk = [on_trunk(block, owner[id(item)], cache) for item in members]
+    if not any(trunk):
+        sys.exit(f"scan: no flop of the chain from {members[0][0].getName()} hangs on the trunk")
+    members = list(members)
+    if not trunk[-1]:
+        last = max(index for index, flag in enumerate(trunk) if flag)
+        members.append(members.pop(last))
+        trunk.append(trunk.pop(last))
+    if not trunk[0]:
+        first = min(index for index, flag in enumerate(trunk) if flag)
+        if first == len(members) - 1 and len(members) > 1 and sum(trunk) == 1:
+            sys.exit(f"scan: the chain from {members[0][0].getName()} has one flop on the trunk for both ends")
+        members.insert(0, members.pop(first))
+    return members
+
+
 def group_order(members):
     """Columns 10 um wide, up one and down the next."""
     column = {id(item): int(item[1] // 10.0) for item in members}
@@ -136,7 +174,7 @@ def stitch(block, report_path):
     # Flops under one gate share a branch of the tree, so a chain that stays inside a group needs little hold
     # repair in shift, where one that hops between groups meets their full skew (R09: 11,718 hold buffers on
     # 4,227 such hops). Groups are ordered in eight vertical stripes by their centroid, up one stripe and down
-    # the next, and each chain takes an equal share of the sequence.
+    # the next, and each chain takes an equal share of the sequence, with a flop on the trunk at each end.
     groups = {}
     for item in flops:
         groups.setdefault(clock_group(item[0]), []).append(item)
@@ -152,16 +190,21 @@ def stitch(block, report_path):
     for name in sorted(groups, key=lambda name: centres[name]):
         sequence += group_order(groups[name])
     owner = {id(item): name for name, members in groups.items() for item in members}
+    chains = []
+    start = 0
+    cache = {}
+    for chain in range(CHAINS):
+        length = len(flops) // CHAINS + (chain < len(flops) % CHAINS)
+        chains.append(trunk_ends(block, sequence[start:start + length], owner, cache))
+        start += length
+    sequence = [item for members in chains for item in members]
     hops = sum(owner[id(first)] != owner[id(second)] for first, second in zip(sequence, sequence[1:]))
     print(f"scan: {len(flops)} flops in {len(groups)} clock groups, {hops} hops between groups")
 
     tie_nets = set()
     lines = []
-    start = 0
     for chain in range(CHAINS):
-        length = len(flops) // CHAINS + (chain < len(flops) % CHAINS)
-        members = sequence[start:start + length]
-        start += length
+        members = chains[chain]
 
         # Run the chain from its input port through every flop
         # Once the ports are buffered (a restitch), the chain starts behind the input port's buffer.

@@ -133,7 +133,7 @@ Mutant    Check and recorded result               Outcome
           ``ce_in`` low outside reset, cycle      after reset. Every run of the design's bench
           265 of ``release``, 261 of ``reset``)   passes on this mutant.
 21        ``tests/formal/rotator_square_next``    equivalent at the ports of ``icu_rotator`` for
-          (17 of 17 tasks pass, 3,240 s)          every input sequence after reset. A control
+          (17 of 17 tasks pass, 2,504 s)          every input sequence after reset. A control
                                                   mutation of bit 11 fails 8 of 17 tasks.
 92        ``gladstone_icu_gating_tb`` (fail in    caught. Tracker 2's delay gate clocks in cycle 5,
           both runs: delay gate clocked with no   after reset, with no release pulse in its delay
@@ -146,13 +146,13 @@ Mutant    Check and recorded result               Outcome
 103       ``tests/formal/retune_rule``            the rule itself, at both sections' ports in the
           (pass: rule and lemmas by k-induction   whole block with the trackers of the other
           at depth 30 in 10 s, rotator bound      channels, the detector and the peak choice cut
-          633 s, 641 s in all)                    to free inputs, with ``rst_n`` held low for two
+          565 s, 573 s in all)                    to free inputs, with ``rst_n`` held low for two
                                                   cycles or more. With ``notch_section_keep`` this
                                                   makes the mutant equivalent at the block's
                                                   ports. A control mutation (ready 4 cycles after
                                                   the commit) fails the rule at both sections
                                                   (steps 23 and 27) and eight lemmas from step 15
-                                                  (633 s).
+                                                  (535 s).
 108       ``tests/formal/notch_section_measure``  equivalent at the ports of ``icu_notch_cascade``.
           (7 of 7 tasks pass, 780 s)              A control mutation fails 1 of 7 tasks.
 ========= ======================================= ==================================================

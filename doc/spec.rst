@@ -856,6 +856,12 @@ global route        ``repair_timing -setup`` 5 ps                     global rou
 global route        ``repair_timing -hold``, 10 ps, and 30 ps more    global routes
                     then up to three rounds  on input-port paths
                     after routing again
+global route        ``repair_design`` again  slew 15%, capacitance    global routes
+                    where a pin is over its  20%; hold 10 ps
+                    limit after the timing
+                    repairs, then
+                    ``repair_timing -hold``
+                    once more
 ECO, trigger        worst slack of either    under 5 ps               extraction
                     corner
 ECO, step 1         ``repair_timing -setup`` 10 ps                    extraction

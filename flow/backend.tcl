@@ -84,6 +84,13 @@ proc read_corner_parasitics {spef {corners {slow fast}}} {
   }
 }
 
+# Count the pins over their slew, capacitance or fanout limit
+proc electrical_violations {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  return [regexp -all {\(VIOLATED\)} [sta::redirect_string_end]]
+}
+
 # Report setup and hold at each corner, with the worst paths in a file
 proc report_corners {stage} {
   global reports

@@ -73,6 +73,27 @@ for {set round 1} {$round <= 3} {incr round} {
   global_route -end_incremental -congestion_report_file $congestion_file -verbose
   set route_log [utl::teeStringEnd]
 }
+
+# Repair slew and capacitance again where the timing repairs left a violation
+# Setup repair resizes drivers and the hold buffers' legalization moves loads, so a net can come out of them
+# slower than the first repair left it (trial T23: one net of nine loads at up to 398 ps against the 320 ps
+# limit at SS). Hold is repaired once more on the new routes.
+estimate_parasitics -global_routing
+set electrical [electrical_violations]
+puts "5_1_groute: $electrical slew, capacitance and fanout violations after the timing repairs"
+if {$electrical > 0} {
+  repair_design -slew_margin 15 -cap_margin 20
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $congestion_file
+  estimate_parasitics -global_routing
+  repair_timing -hold -hold_margin 10
+  global_route -start_incremental
+  detailed_placement
+  utl::teeStringBegin
+  global_route -end_incremental -congestion_report_file $congestion_file -verbose
+  set route_log [utl::teeStringEnd]
+}
 check_placement -verbose
 
 port_hold_margin 0

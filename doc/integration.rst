@@ -8,8 +8,8 @@ equalizers and LLR demappers to its north. It has one clock, one
 synchronous reset, two streams in, two streams out, eight scan chains, and
 its supply on M9. Every output is driven straight from a register. Every
 input goes into a port register; the two valids, and the opcode and address
-bits of ``s_eq``, also reach clock-gate enables within the same budget (the
-specification, Port budgets). Neither stream has backpressure. The streams
+bits of ``s_eq``, also reach clock-gate enables within the same budget (see
+`Port budgets`_). Neither stream has backpressure. The streams
 themselves are specified in the interface document.
 
 Release 1.4 of the block is signed off, with the limits that `Sign-off and

@@ -21,10 +21,12 @@ in a cycle in which ``tvalid`` is high. Cycle *n* is the cycle in which you
 present an input. The input is sampled at the edge that ends cycle *n*.
 A latency of *L* means that the output beat of an input presented in cycle
 *n* is presented in cycle *n + L*. Every output is driven straight from a
-register. Every input goes into a port register; ``s_smp_tvalid`` and
-``s_eq_tvalid``, and the opcode and address bits of ``s_eq``
-(``s_eq_tuser[4]``, ``s_eq_tdata[47:44]`` and ``s_eq_tdata[39:32]``), also
-reach clock-gate enables in the same cycle.
+register. Every input goes into a port register. ``s_smp_tvalid`` and
+``s_eq_tvalid`` also drive the enables of their port clock gates, and the
+opcode and address bits of ``s_eq`` (``s_eq_tuser[4]``,
+``s_eq_tdata[47:44]`` and ``s_eq_tdata[39:32]``) are decoded with
+``s_eq_tvalid`` into a clock-gate enable flop, within the same input
+budget (integration notes, Port budgets).
 
 Neither stream has backpressure. Outputs hold their data and ``tuser``
 while their ``tvalid`` is low.

@@ -70,14 +70,14 @@ Where the tests run
 Tests                                   Command                   Last recorded result
 ======================================= ========================= =============================================
 bench runs (``test=...``), all twelve   ``make bench``            pass in the sign-off bench check of R07, R09,
-                                                                  R21 and R22
+                                                                  R21, R22 and R23
 model checks (``tests/test_model_*``)   ``make test-model``       run by ``make test`` in CI; no run record
                                                                   lists them
 map unit bench on the kit's SRAM model  ``tests/unit/map/run.py`` ``make test-unit`` leaves out ``--kit``, so
                                         ``--kit``                 this case runs only when you ask for it
-four-state run from power-on            ``make check-four-state`` pass in R07, R09, R21 and R22 (602 cycles)
+four-state run from power-on            ``make check-four-state`` pass in R07, R09, R21, R22, R23 (602 cycles)
 clock gate bench (``tests/gating/``),   ``make bench``            both runs pass in the sign-off checks design,
-``test=release`` and ``test=reset``                               bench, coverage and mutants of R18, R21, R22
+``test=release`` and ``test=reset``                               bench, coverage and mutants of R18, R21 to R23
 ======================================= ========================= =============================================
 
 Surviving mutants
@@ -86,8 +86,11 @@ Surviving mutants
 The sign-off mutant checks of R11, R13 and R14 caught 28 of 30 mutants and 17
 of 20 control mutants, above the limits of 85% and 70%. R18, whose
 configuration adds the clock gate bench, caught 29 of 30 and 18 of 20, and
-so did R21 (release 1.3) and R22 (release 1.4), whose ``--release`` run
-names survivors 10, 21, 92, 103 and 108. Mutants 21, 103 and 108 survive in all of them, as they did in R07 and R09. None of them changes an output
+so did R21 (release 1.3), R22 (release 1.4) and R23 (release 1.5). The
+``--release`` runs of R21 and R22 name survivors 10, 21, 92, 103 and 108.
+R23's ``--release`` run proved control mutant 92 equivalent, drew mutant
+110 in its place, and names survivors 10, 21, 103, 108 and 110; it still
+catches 28 of 30 and 17 of 20. Mutants 21, 103 and 108 survive in all of them, as they did in R07 and R09. None of them changes an output
 of the block, so no bench test can kill them, and each has a formal check
 of its own in ``tests/formal/`` that compares the design with the mutated
 design in a miter, with ``scan_en`` low.
@@ -123,6 +126,8 @@ Mutant Class   Place                            Mutation
                                                 (``keep_q`` of a channel's bank)
 108    control ``rtl/icu_notch_section.sv``,    ``|kill_s1`` stuck at 0 (``s2_measure``)
                line 831
+110    control ``rtl/icu_peak_tracker.sv``,     ``~pipe_busy`` stuck at 1
+               line 351                         (``g_tracker[0].u_tracker.reset_slow``)
 ====== ======= ================================ ==============================================
 
 ========= ======================================= ==================================================
@@ -155,6 +160,8 @@ Mutant    Check and recorded result               Outcome
                                                   (535 s).
 108       ``tests/formal/notch_section_measure``  equivalent at the ports of ``icu_notch_cascade``.
           (7 of 7 tasks pass, 780 s)              A control mutation fails 1 of 7 tasks.
+110       none                                    not caught and not proved: a survivor of R23's
+                                                  ``--release`` draw (see below).
 ========= ======================================= ==================================================
 
 Mutant 103 cannot be killed by a bench test either. A swap reaches a
@@ -175,8 +182,23 @@ one-cycle reset in which the exit pulse of a swap in the last section
 outlives the tracker's reset.
 
 The ``.txt`` beside each script holds its recorded result and is written by
-the script with ``--record``. Each proof takes 11 to 55 minutes and is not
+the script with ``--record``. Each proof takes 9 to 55 minutes and is not
 run in CI. R09 also lists mutants 10 and 110 as survivors.
+
+Mutant 110 lets a channel's deferred tracker reset (``reset_slow``) fire
+while a record of the channel or its two following phases are in the
+tracker's pipeline. A test was tried on R23's RTL: in the retune run, a
+close that gives every section a candidate, followed by a CTRL write that
+takes the channel down 5 to 9 cycles later (the earliest that the beat
+spacing allows), with the sections read after it. With the mutation in
+tracker 0 alone, and again in all five trackers, the bench still passed,
+so the test was not kept. By reasoning, not by proof: a record of a
+channel follows its close by six cycles, a CTRL write of the channel
+comes at least five cycles after the close and its reset reaches the
+tracker later still, and after the write the channel's beats are answered
+as down or clearing and make no record, so the reset may never meet a busy
+pipeline in legal traffic. No formal check of it exists; it stays a listed
+survivor.
 
 The clock gate bench bounds each gate from above only. A control mutation
 that inverts ``~rst_q_n`` in the enable of the SRAM wrapper's capture gate

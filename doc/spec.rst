@@ -378,10 +378,9 @@ with a repeater a side, each branch serves at most two columns, a column
 half of more than eight taps is split, a channel's lower column buffer
 moves down by what its deepest tap lies beyond 50 um, and a lead buffer
 stands at most 50 um from its branch buffer, on the way to its loads if
-they lie farther. On R22's final database the own report counts every
-input pin on a clock net, 12,869 of them, and none is over 60 ps at TT
-(worst 52.6 ps, a fan buffer under a cascade section gate; trunk buffers at
-most 51.8 ps). The two added stages cost about 40 ps of insertion (see
+they lie farther. On R23's final database the own report counts every
+input pin on a clock net, 12,888 of them, and none is over 60 ps at TT
+(worst 48.7 ps, a leaf buffer input; trunk buffers at most 43.4 ps). The two added stages cost about 40 ps of insertion (see
 `Insertion delay`_).
 
 The root, spine, branch and column nets route with a non-default rule
@@ -487,9 +486,10 @@ at SS rather than 30 ps (see `Clock trunk`_), and because the fan buffers
 under top gates of registers alone add a cell to those registers to
 spare hold buffers. Run R20, with one buffer a column and no such fans,
 had 325.0 ps. Release 1.4 adds a riser and the spine repeaters, two stages
-on every path, so that no trunk net drives a pin over 60 ps: in run R22
-the mean is 360.0 ps at SS (284.0 to 417.7 ps), 274.5 ps at TT and 225.8 ps
-at FF, still with 0.6 ps a register of padding.
+on every path, so that no trunk net drives a pin over 60 ps: in run R23
+the mean over the registers is 356.6 ps at SS (283.3 to 414.0 ps, own
+report), and sign-off's mean arrival is 356.0, 271.6 and 223.4 ps at SS,
+TT and FF, with 0.8 ps a register of padding.
 
 Scan
 ~~~~
@@ -590,10 +590,10 @@ a little. A group's cells are set down in three rows about its point and
 legalized with everything else. The limit is that no register lies more
 than 25 um (Manhattan, from its centre to the centre of the group's cells)
 from a whole group, and the spares take 1% to 3% of the placed cell area.
-The stage writes its plan to ``reports/spare_plan.txt``. In run R22 it set
-82 groups down, 50 on the grid and 32 added for reach: 1,640 cells in
-211.6 um2, 1.83% of the placed cell area, with every register within
-20.7 um of a whole group on the final database (``make check-spares``).
+The stage writes its plan to ``reports/spare_plan.txt``. In run R23 it set
+79 groups down, 50 on the grid and 29 added for reach: 1,580 cells in
+203.9 um2, 1.77% of the placed cell area, with every register within
+20.9 um of a whole group on the final database (``make check-spares``).
 
 *How they are tied.* Every input of the logic gates and delay cells, every
 input of the spare clock gate (its clock, enable and test enable) and the
@@ -1049,9 +1049,12 @@ because the kit's via arrays break V6, V7 and V8 spacing at the default.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 7e005ff: ``rtl/``, ``tb/`` and ``design.json``
-are unchanged since then, and every later run (R02 onward) was built from
-that RTL. From the freeze on, an RTL change needs a reason from a report, a
+The RTL was frozen at commit 7e005ff, and runs R02 to R22 were built from
+that RTL. One change has been made since, for a failing test: commit
+ff1ed85 clamps each part of a notch zero to -2047..2047 in
+``rtl/icu_rotator.sv`` (interface document, Retune, step 4), and run R23
+and every later run are built from it. ``tb/`` and ``design.json`` are
+unchanged since 7e005ff. An RTL change needs a reason from a report, a
 review finding or a failing test, and that reason is named in its commit.
 The timing misses found after routing (see the run records) are worked in
 the flow, by Vt swaps, hold repair and clock-tree work, and have not called

@@ -131,4 +131,33 @@ R22   f80e6f8   make signoff      +18.5 ps   0           +19.2 ps SS, 0         
                 SIGNOFF PASS;
                 --release
                 PASS)
+R23a  9d9566e   make signoff      +4.0 ps    0           +24.1 ps SS, 0         not   not read     r23_release_1_5.rst
+                (clean checkout;  (global    (global     +10.0 ps FF            run
+                stopped in        route)     route)      (global
+                detailed route:                          route)
+                two scan chain
+                ends +47.1 ps
+                over the port
+                window at global
+                route)
+T23   fd818eb,  new stitch from   +6.1 ps    0           +23.8 ps SS, 0         not   not read     r23_release_1_5.rst
+      71ae49b   R23a's spares to  (global    (global     +10.0 ps FF            run
+                global route,     route)     route)      (global
+                then the slew                            route)
+                repair; routed,
+                finished, ECO
+                (side folder)
+R23b  fd818eb   make signoff      not        not         not          not run   not   not read     r23_release_1_5.rst
+                (clean checkout;  reached    reached     reached                  run
+                stopped in
+                global placement
+                for T23's slew
+                repair)
+R23   71ae49b   make signoff      +20.0 ps   0           +17.1 ps SS, 0         0     25,768       r23_release_1_5.rst
+                (clean checkout,                         +5.03 ps FF
+                one uninter-
+                rupted pass;
+                SIGNOFF PASS;
+                --release
+                PASS)
 ===== ========= ================= ========== =========== ============ ========= ===== ============ =========================

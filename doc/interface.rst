@@ -133,9 +133,12 @@ of the channel, both complex with 21-bit parts.
 
    ``F.re = trunc0((zr x.re - zi x.im) / 2^7)``,
    ``F.im = trunc0((zr x.im + zi x.re) / 2^7)``,
-   ``W.re = trunc0((zr Y.re - zi Y.im) / 2^11)``,
-   ``W.im = trunc0((zr Y.im + zi Y.re) / 2^11)``,
-   ``G = W - trunc0(W / 2^k)``, part by part.
+   ``P.re = zr Y.re - zi Y.im``,
+   ``P.im = zr Y.im + zi Y.re``,
+   ``G = trunc0((P - trunc0(P / 2^k)) / 2^11)``, part by part.
+
+   The shift by ``k`` acts on the full product, ahead of the scale by
+   ``2^-11``, so the pole keeps its shift for a weak ``Y``.
 
    When it is disabled, the products are not formed.
 
@@ -145,13 +148,22 @@ step 1, and is zero when the bank in use for the sample is disabled.
 
 A disabled section therefore passes ``x`` unchanged, and its removed
 magnitude is zero. Every zero lies strictly inside the unit circle
-(Retune), so with the rounding toward zero ``|G| < |Y|`` for every nonzero
-``Y`` and every legal ``k``: the loop never gains energy, and a section's
-response to zero input falls to zero.
+(Retune), and each part of ``G`` is no larger than the same part of
+``P / 2^11``, so ``|G| < |Y|`` for every nonzero ``Y`` and every legal
+``k``. The loop never gains energy, and a section's response to zero input
+falls to zero.
 
-The zero's 12-bit parts limit a notch's depth at the centre of its entry
-to at least 32 dB for ``k`` up to 5, and 26.9, 21.1, 15.5, 10.3, 6.1, 3.1
-and 1.5 dB for ``k`` = 6 to 12.
+For a tone of at least 450 LSB at the centre of its entry, a notch
+removes at least 32 dB for ``k`` up to 5, and 26.9, 21.1, 15.5, 10.3, 6.1,
+3.1 and 1.5 dB for ``k`` = 6 to 12, at every entry of both modes. The
+zero's 12-bit parts set these figures. A weaker tone can lose less,
+because the four fraction bits of ``Y`` then decide. At 400 LSB and
+``k`` = 12, 4K entry 0 loses 1.39 dB. The figures were computed with the
+model by ``scripts/notch_depth.py`` (``runs/notch_depth.txt``), for tones
+of 250 to 450 LSB in steps of 50, 450 to 1,500 LSB in steps of 25
+(``k`` = 6 to 12) and at 500, 700, 1,000, 1,500, 2,000, 3,000, 4,000,
+6,000, 8,000, 12,000, 16,000 and 24,000 LSB. Amplitudes between those
+points were not computed.
 
 Symbol start, swap and release
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

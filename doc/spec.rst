@@ -693,7 +693,7 @@ Y = U + G, R = F - G    same                        F and G are forced to zero b
                                                     the first register (``s1_f_*``, ``s1_g_*``),
                                                     which ``u_s1_gate`` clocks only for a valid
                                                     slot.
-loop multiplier W = zY  same                        The Booth digits of the new coefficient are    ``s1_form``, ``s1_valid``
+loop multiplier P = zY  same                        The Booth digits of the new coefficient are    ``s1_form``, ``s1_valid``
                                                     forced to zero by an AND (``zr_digits``,
                                                     ``zi_digits``) and registered by
                                                     ``u_s2_gate``. Y changes with every sample,
@@ -787,13 +787,15 @@ own delays take 10% in place of 5%, and its read data leaves the macro
 240 ps after the clock. The wrapper captures that data in the cycle after
 the read, so the read path has a whole cycle.
 
-The notch loop holds a 20 by 12 complex multiply, the scale, the shift by
-``k`` and a subtraction in five cycles, because each channel's next sample
-comes exactly five cycles later at full load. The multiply is split in two
-balanced stages (partial products to carry-save form, then the final
-addition), the complex combine, the scale and the log-depth shift by ``k``
-take the third, and the subtraction the fourth, so that no stage carries
-more than about 25 cells of logic.
+The notch loop holds a 20 by 12 complex multiply, the shift by ``k``, a
+subtraction and the scale in five cycles, because each channel's next
+sample comes exactly five cycles later at full load. The multiply is split
+in two balanced stages (partial products and the complex combine to
+carry-save form, then the final addition to the 32-bit product ``P``). The
+log-depth shift of ``P`` by ``k`` and one carry-save row of
+``P - trunc0(P / 2^k)`` with the rounding toward zero take the third. The
+fourth is one 32-bit addition, whose bits 31 to 11 are ``G``, so that no
+stage carries more than about 25 cells of logic.
 
 The erasure path allows two cycles for the transport between the north
 pins and the SRAM row (S1 to S2 and S4 to S5), one for the macro's read

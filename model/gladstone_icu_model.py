@@ -193,12 +193,19 @@ class NotchCascade:
                 state.fr = value >> 7 if value >= 0 else -((-value) >> 7)
                 value = zr * x_im + zi * x_re
                 state.fi = value >> 7 if value >= 0 else -((-value) >> 7)
+                # G = trunc0((P - trunc0(P / 2^k)) / 2^11) on the full product P = z Y, part by part
                 value = zr * y_re - zi * y_im
-                w_re = value >> 11 if value >= 0 else -((-value) >> 11)
+                if value >= 0:
+                    state.gr = (value - (value >> k)) >> 11
+                else:
+                    value = -value
+                    state.gr = -((value - (value >> k)) >> 11)
                 value = zr * y_im + zi * y_re
-                w_im = value >> 11 if value >= 0 else -((-value) >> 11)
-                state.gr = w_re - (w_re >> k if w_re >= 0 else -((-w_re) >> k))
-                state.gi = w_im - (w_im >> k if w_im >= 0 else -((-w_im) >> k))
+                if value >= 0:
+                    state.gi = (value - (value >> k)) >> 11
+                else:
+                    value = -value
+                    state.gi = -((value - (value >> k)) >> 11)
                 state.valid = 1
             else:
                 state.valid = 0

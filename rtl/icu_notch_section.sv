@@ -196,19 +196,28 @@ module icu_notch_section #(
     product_rows = rows;
   endfunction
 
-  // W >>> k and the step of trunc0(W / 2^k) toward zero
-  function automatic logic [21:0] shift_part(input logic [20:0] w, input logic [3:0] k);
-    logic [20:0] shifted;
-    logic [20:0] mask;
-    shifted = $signed(w) >>> k;
-    mask = ~(21'h1fffff << k);
-    shift_part = {w[20] && |(w & mask), shifted};
+  // P >>> k and the step of trunc0(P / 2^k) toward zero
+  function automatic logic [32:0] shift_part(input logic [31:0] p, input logic [3:0] k);
+    logic [31:0] shifted;
+    logic [31:0] mask;
+    shifted = $signed(p) >>> k;
+    mask = ~(32'hffffffff << k);
+    shift_part = {p[31] && |(p & mask), shifted};
   endfunction
 
-  // G = W - trunc0(W / 2^k)
-  function automatic logic [20:0] shift_subtract(input logic [20:0] w, input logic [20:0] shifted,
-                                                 input logic toward_zero);
-    shift_subtract = 21'(fast_add(33'(w), 33'(~shifted), !toward_zero));
+  // P - trunc0(P / 2^k) + (2^11 - 1 when P < 0) in carry-save form, with the carry-in of -trunc0(P / 2^k);
+  // bits 31:11 of its sum are G = trunc0((P - trunc0(P / 2^k)) / 2^11), since P - trunc0(P / 2^k) has the sign of P
+  function automatic logic [64:0] shift_subtract_rows(input logic [31:0] p, input logic [31:0] shifted,
+                                                     input logic toward_zero);
+    logic [31:0] negated;
+    logic [31:0] bias;
+    logic [31:0] sum;
+    logic [31:0] carries;
+    negated = ~shifted;
+    bias = {21'd0, {11{p[31]}}};
+    sum = p ^ negated ^ bias;
+    carries = ((p & negated) | (p & bias) | (negated & bias)) << 1;
+    shift_subtract_rows = {sum, carries, !toward_zero};
   endfunction
 
   genvar c;
@@ -306,22 +315,20 @@ module icu_notch_section #(
   logic        m2_valid;
   logic [2:0]  m2_channel;
   logic [3:0]  m2_k;
-  logic [20:0] m2_loop_re;
-  logic [20:0] m2_loop_im;
-  logic        m2_loop_up_re;
-  logic        m2_loop_up_im;
+  logic [31:0] m2_loop_re;
+  logic [31:0] m2_loop_im;
   logic [20:0] m2_feed_re;
   logic [20:0] m2_feed_im;
   logic        m2_feed_up_re;
   logic        m2_feed_up_im;
   logic        m3_valid;
   logic [2:0]  m3_channel;
-  logic [20:0] m3_w_re;
-  logic [20:0] m3_w_im;
-  logic [20:0] m3_shift_re;
-  logic [20:0] m3_shift_im;
-  logic        m3_zero_re;
-  logic        m3_zero_im;
+  logic [31:0] m3_sum_re;
+  logic [31:0] m3_sum_im;
+  logic [31:0] m3_carries_re;
+  logic [31:0] m3_carries_im;
+  logic        m3_carry_in_re;
+  logic        m3_carry_in_im;
   logic [20:0] loop_next_re;
   logic [20:0] loop_next_im;
 
@@ -494,8 +501,16 @@ module icu_notch_section #(
   assign removed_next = removed_high[16] ? 32'hffffffff : {removed_high[15:0], s4_low};
   assign feed_next_re = 21'(fast_add(33'(m2_feed_re), 33'd0, m2_feed_up_re));
   assign feed_next_im = 21'(fast_add(33'(m2_feed_im), 33'd0, m2_feed_up_im));
-  assign loop_next_re = shift_subtract(m3_w_re, m3_shift_re, m3_zero_re);
-  assign loop_next_im = shift_subtract(m3_w_im, m3_shift_im, m3_zero_im);
+  // the sum of P - trunc0(P / 2^k) and the bias, of which bits 31:11 are G; the low bits only carry
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [32:0] loop_sum_re;
+  logic [32:0] loop_sum_im;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign loop_sum_re = fast_add(33'(m3_sum_re), 33'(m3_carries_re), m3_carry_in_re);
+  assign loop_sum_im = fast_add(33'(m3_sum_im), 33'(m3_carries_im), m3_carry_in_im);
+  assign loop_next_re = loop_sum_re[31:11];
+  assign loop_next_im = loop_sum_im[31:11];
 
   for (c = 0; c < CHANNELS; c++) begin : g_channel
 
@@ -950,7 +965,7 @@ module icu_notch_section #(
   row_set_t feed_rows_re;
   row_set_t feed_rows_im;
 
-  // W = z Y and F = z x, re = zr a - zi b, im = zr b + zi a
+  // P = z Y and F = z x, re = zr a - zi b, im = zr b + zi a
   assign loop_rows_re = product_rows(s2_y_re, s2_zr_digits, s2_y_im, s2_zi_negated, 20, LOOP_OFFSET);
   assign loop_rows_im = product_rows(s2_y_im, s2_zr_digits, s2_y_re, s2_zi_digits, 20, LOOP_OFFSET);
   assign feed_rows_re = product_rows({{4{s2_x_re[15]}}, s2_x_re}, s2_zr_digits,
@@ -1014,8 +1029,11 @@ module icu_notch_section #(
     m1_feed_im <= compress(feed_rows_im);
   end
 
+  // Bit 32 of the loop product repeats its sign
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [PRODUCT_WIDTH-1:0] loop_product_re;
   logic [PRODUCT_WIDTH-1:0] loop_product_im;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [28:0] feed_product_re;
   logic [28:0] feed_product_im;
 
@@ -1024,32 +1042,29 @@ module icu_notch_section #(
   assign feed_product_re = 29'(fast_add(m1_feed_re[0], m1_feed_re[1], 1'b0));
   assign feed_product_im = 29'(fast_add(m1_feed_im[0], m1_feed_im[1], 1'b0));
 
-  // trunc0 as the floor plus one for a negative product with a remainder
+  // The loop product P = z Y keeps all its bits: |P| < 2^11 |Y| <= 2^30.5, so bit 31 is its sign.
+  // Round F toward zero: the floor plus one for a negative product with a remainder
   always_ff @(posedge m2_clk) begin
     m2_channel <= m1_channel;
     m2_k <= m1_k;
-    m2_loop_re <= loop_product_re[31:11];
-    m2_loop_im <= loop_product_im[31:11];
-    m2_loop_up_re <= loop_product_re[32] && |loop_product_re[10:0];
-    m2_loop_up_im <= loop_product_im[32] && |loop_product_im[10:0];
+    m2_loop_re <= loop_product_re[31:0];
+    m2_loop_im <= loop_product_im[31:0];
     m2_feed_re <= feed_product_re[27:7];
     m2_feed_im <= feed_product_im[27:7];
     m2_feed_up_re <= feed_product_re[28] && |feed_product_re[6:0];
     m2_feed_up_im <= feed_product_im[28] && |feed_product_im[6:0];
   end
 
-  logic [20:0] w_re;
-  logic [20:0] w_im;
+  logic [32:0] shift_re;
+  logic [32:0] shift_im;
 
-  assign w_re = 21'(fast_add(33'(m2_loop_re), 33'd0, m2_loop_up_re));
-  assign w_im = 21'(fast_add(33'(m2_loop_im), 33'd0, m2_loop_up_im));
+  assign shift_re = shift_part(m2_loop_re, m2_k);
+  assign shift_im = shift_part(m2_loop_im, m2_k);
 
   always_ff @(posedge m3_clk) begin
     m3_channel <= m2_channel;
-    m3_w_re <= w_re;
-    m3_w_im <= w_im;
-    {m3_zero_re, m3_shift_re} <= shift_part(w_re, m2_k);
-    {m3_zero_im, m3_shift_im} <= shift_part(w_im, m2_k);
+    {m3_sum_re, m3_carries_re, m3_carry_in_re} <= shift_subtract_rows(m2_loop_re, shift_re[31:0], shift_re[32]);
+    {m3_sum_im, m3_carries_im, m3_carry_in_im} <= shift_subtract_rows(m2_loop_im, shift_im[31:0], shift_im[32]);
   end
 
   // ---------------------------------------------------------------

@@ -75,6 +75,50 @@ def test_depth_at_entry_centre():
             assert depth[worst] >= depth_bound(k), (mode8k, k, worst)
 
 
+# Notch depth at the centre of the entry (interface document, Notch): the stated figure for each k and the
+# smallest tone amplitude for which it holds at every entry of both modes (scripts/notch_depth.py)
+DEPTH_FIGURES = {2: 32.0, 3: 32.0, 4: 32.0, 5: 32.0, 6: 26.9, 7: 21.1, 8: 15.5, 9: 10.3, 10: 6.1, 11: 3.1, 12: 1.5}
+DEPTH_AMPLITUDE = 450
+DEPTH_WINDOW = 4096
+# entries of least depth at 450 LSB and above, and the entry that sets the amplitude at k = 12
+LEAST_DEPTH_ENTRIES = [(k, 0, 501) for k in range(3, 13)] + [(2, 1, 600), (12, 0, 0)]
+
+
+def tone_depth(entry, mode8k, k, amplitude):
+    """Depth in dB of one section at its entry's centre after six time constants, over DEPTH_WINDOW samples."""
+    fixed_point._zero_cache.clear()
+    zr, zi = fixed_point.entry_zero(entry, mode8k)
+    angle = fixed_point.angle_word(entry, mode8k)
+    cascade = NotchCascade(1)
+    cascade.write_shadow(0, 0, 0, 1, zr, zi, k)
+    cascade.process(0, 0, 0, True, True, 0, 1)
+    samples = 6 * (1 << k) + DEPTH_WINDOW
+    power_in = 0
+    power_out = 0
+    for n in range(samples):
+        phase = 2 * math.pi * ((angle * n) % 65536) / 65536
+        x_re = round(amplitude * math.cos(phase))
+        x_im = round(amplitude * math.sin(phase))
+        out_re, out_im, _mask = cascade.process(0, x_re, x_im, False, False, 0, 1)
+        if n >= samples - DEPTH_WINDOW:
+            power_in += x_re * x_re + x_im * x_im
+            power_out += out_re * out_re + out_im * out_im
+    return 99.0 if power_out == 0 else 10 * math.log10(power_in / power_out)
+
+
+def test_depth_of_tones_at_entry_centre():
+    print(f"entries of least depth: a tone of {DEPTH_AMPLITUDE} and of 16000 LSB loses at least the stated depth")
+    short = []
+    for k, mode8k, entry in LEAST_DEPTH_ENTRIES:
+        for amplitude in (DEPTH_AMPLITUDE, 16000):
+            depth = tone_depth(entry, mode8k, k, amplitude)
+            print(f"  k {k:2d} {'8K' if mode8k else '4K'} entry {entry:4d} A {amplitude:5d}: {depth:6.2f} dB, "
+                  f"stated {DEPTH_FIGURES[k]} dB", flush=True)
+            if depth < DEPTH_FIGURES[k]:
+                short.append((k, mode8k, entry, amplitude, round(depth, 2)))
+    assert not short, short
+
+
 def test_full_scale_noise_bounded():
     print(f"notches at 4K entries 1024 and 3781, k = 12, {NOISE_SAMPLES} samples of full-scale noise: no growth")
     fixed_point._zero_cache.clear()

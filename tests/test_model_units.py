@@ -108,8 +108,8 @@ class SpecSection:
         self.formed = bool(enable)
         if enable:
             self.f = (trunc0(zr * x[0] - zi * x[1], 7), trunc0(zr * x[1] + zi * x[0], 7))
-            w = (trunc0(zr * y[0] - zi * y[1], 11), trunc0(zr * y[1] + zi * y[0], 11))
-            self.g = tuple(w[p] - trunc0(w[p], k) for p in range(2))
+            product = (zr * y[0] - zi * y[1], zr * y[1] + zi * y[0])
+            self.g = tuple(trunc0(product[p] - trunc0(product[p], k), 11) for p in range(2))
         return out, released
 
 

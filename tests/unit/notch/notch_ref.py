@@ -131,8 +131,8 @@ class Section:
             zr, zi = new.zr, new.zi
             st.f = (wrap(trunc0(zr * x_re - zi * x_im, 7), 21),
                     wrap(trunc0(zr * x_im + zi * x_re, 7), 21))
-            w = (trunc0(zr * y[0] - zi * y[1], 11), trunc0(zr * y[1] + zi * y[0], 11))
-            st.g = tuple(wrap(wv - trunc0(wv, new.k), 21) for wv in w)
+            p = (zr * y[0] - zi * y[1], zr * y[1] + zi * y[0])
+            st.g = tuple(wrap(trunc0(pv - trunc0(pv, new.k), 11), 21) for pv in p)
         return out, released, y
 
 

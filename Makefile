@@ -10,7 +10,7 @@ all: gds
 
 # Checks run by CI ----------------------------------------------------------
 
-test: test-model test-unit bench flow-ci early
+test: test-model test-unit bench bench-depth test-bench-depth flow-ci early
 
 test-model:
 	$(PYTHON) -m pytest -q tests

@@ -7,12 +7,13 @@ CHECKS_ODB ?= $(FLOW_BUILD)/final.odb
 CHECKS_SPEF ?= $(FLOW_BUILD)/final.spef
 CHECKS_CHAINS ?= $(FLOW_BUILD)/reports/scan_chains.txt
 
-.PHONY: own-checks check-power check-gating check-vt check-four-state check-scan check-spares test-check-spares check-clock-pins test-check-clock-pins
+.PHONY: own-checks check-power check-gating check-vt check-four-state check-scan check-spares test-check-spares check-clock-pins test-check-clock-pins \
+	bench-depth test-bench-depth
 
 # Run every check, even after a failure, and fail if any failed
 own-checks:
 	@failed=""; \
-	for target in check-floorplan check-four-state check-gating check-vt check-scan check-spares check-clock-pins check-power; do \
+	for target in check-floorplan check-four-state bench-depth check-gating check-vt check-scan check-spares check-clock-pins check-power; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
@@ -59,3 +60,13 @@ test-check-clock-pins: $(CHECKS_CLOCK_DETAIL)
 	if $(PYTHON) scripts/clock_pins.py --report $(CHECKS_BUILD)/bad/clock_detail.txt --out $(CHECKS_BUILD)/bad; then \
 	  echo "test-check-clock-pins: the check passed a pin over the limit"; exit 1; \
 	else echo "test-check-clock-pins: the check failed on a pin over the limit, as it must"; fi
+
+# The depth run of the testbench, which sign-off's twelve-run ceiling leaves out of the design's own bench
+bench-depth:
+	$(PYTHON) scripts/bench_run.py --test depth --out $(CHECKS_BUILD)
+
+# The depth run must fail with one expected m_fft bit flipped
+test-bench-depth:
+	@if $(PYTHON) scripts/bench_run.py --test depth --corrupt --out $(CHECKS_BUILD); then \
+	  echo "test-bench-depth: the run passed with an expected beat spoiled"; exit 1; \
+	else echo "test-bench-depth: the run failed with an expected beat spoiled, as it must"; fi

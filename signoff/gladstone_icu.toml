@@ -41,5 +41,11 @@ top = "gladstone_icu_gating_tb"
 files = ["tb/gladstone_icu_tb.sv", "tests/gating/gladstone_icu_gating_tb.sv"]
 plusargs = ["+test=release", "+test=reset"]
 
+# The depth run of the design's own bench, past the twelve runs that the design description may list
+[[extra_bench]]
+top = "gladstone_icu_tb"
+files = ["tb/gladstone_icu_tb.sv"]
+plusargs = ["+test=depth"]
+
 [power]
 workload = "test=workload"

@@ -14,7 +14,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(ROOT))
 
-from model.fixed_point import entry_zero, pack, unpack  # noqa: E402
+from model.fixed_point import angle_word, entry_zero, pack, unpack  # noqa: E402
 from model.gladstone_icu_model import IcuModel, PeakTracker  # noqa: E402
 
 CASES = ROOT / "tests" / "cases"
@@ -1725,6 +1725,80 @@ def build_stability():
 
 
 
+# Least notch depth at the centre of an entry, in dB, for each pole shift k (interface, Notch section)
+LEAST_DEPTH_DB = {2: 32.0, 3: 32.0, 4: 32.0, 5: 32.0, 6: 26.9, 7: 21.1, 8: 15.5, 9: 10.3, 10: 6.1, 11: 3.1, 12: 1.5}
+DEPTH_SETTLE = 6
+DEPTH_WINDOW = 1024
+
+
+def build_depth():
+    """One notch per channel on a tone at the centre of its entry, held to the interface's least depth.
+
+    4K entry 501 is the shallowest entry of both modes at every k from 3 to 12 for tones of 450 LSB and more,
+    and 4K entry 0 the shallowest at k = 12 below that. A channel's first sample carries its swap, so its notch
+    is in use from the second; the tone then runs DEPTH_SETTLE time constants of 2^k samples before the
+    channel's last DEPTH_WINDOW samples, over which the depth is measured.
+    """
+    run = Run("depth", 23)
+    cases = {0: (501, 12, 450), 1: (501, 10, 450), 2: (501, 8, 450), 3: (501, 8, 16000), 4: (0, 12, 450)}
+
+    # Program one notched entry per channel
+    programs = {}
+    for channel, (entry, k, _amplitude) in cases.items():
+        word = round(entry_frequency(entry, False) * 65536) % 65536
+        if word != angle_word(entry, False):
+            raise ScenarioError(f"{run.name}: tone of entry {entry} at angle word {word}, "
+                                f"its zero at {angle_word(entry, False)}")
+        regs = [(AVG, avg(3, 1)), (COUNTS, counts(1, 0)), (POLE, k)]
+        programs[channel] = notch_program(run, channel, 4 + channel, [entry], False, regs)
+        programs[channel]["entries"] = [entry]
+        run.sample_noise[channel] = 0
+
+    # Close every channel's sweep
+    close = max(p["next"] for p in programs.values())
+    for channel, program in programs.items():
+        sweeps(run, channel, 0, program["bins"], program["pilots"], program["hot"], close_at=close + channel)
+
+    # Start each channel's samples on its swap
+    first = close + T_RETUNE + SPACING
+    windows = {}
+    for channel, (entry, k, amplitude) in cases.items():
+        run.tone(channel, entry, False, amplitude)
+        count = 1 + DEPTH_SETTLE * (1 << k) + DEPTH_WINDOW
+        times = [run.put_smp(first + channel + SPACING * n, channel) for n in range(count)]
+        windows[channel] = (times[-DEPTH_WINDOW], times[-1] + 1)
+        require_notched(run, {channel: programs[channel]}, *windows[channel], f"depth {channel}")
+
+        # Probe the active banks around the first sample
+        for label, t in (("before", times[0]), ("after", times[0] + 1)):
+            run.probe(t, f"depth {channel} in use {label}", lambda model, channel=channel: any(
+                state.enable[state.active] for state in model.cascade.states[channel]))
+
+        # Read the sections back
+        t = times[-1]
+        for section in range(SECTIONS):
+            t = run.read(channel, NOTCH + section, t + SPACING, tag=f"depth {channel} NOTCH {section}")
+    run.length = max(max(run.smp), max(run.eq)) + 40
+
+    def check():
+        for channel, (entry, k, amplitude) in cases.items():
+            swapped = (run.probed[f"depth {channel} in use before"], run.probed[f"depth {channel} in use after"])
+            run.require(swapped == (False, True), f"channel {channel}: first sample is not the swap {swapped}")
+            samples = sum(1 for _t, c, _source, _out in run.changes if c == channel)
+            values = [run.response(f"depth {channel} NOTCH {section}")[2] for section in range(SECTIONS)]
+            notched = [value & 0xFFF for value in values if value >> 15]
+            run.require(notched == [entry], f"channel {channel}: NOTCH reads {[hex(v) for v in values]}")
+            depth = -attenuation_db(run, channel, *windows[channel])
+            least = LEAST_DEPTH_DB[k]
+            print(f"depth: channel {channel}: 4K entry {entry}, k {k}, tone {amplitude} LSB, {samples} samples: "
+                  f"{depth:.2f} dB removed over the last {DEPTH_WINDOW}, at least {least} wanted", flush=True)
+            run.require(depth >= least, f"channel {channel}: entry {entry} at k {k} and {amplitude} LSB "
+                                        f"removes {depth:.2f} dB, under {least} dB")
+    run.checks.append(check)
+    return run
+
+
+
 def code_vector(code):
     """Error vector (i, q) whose power packs to the code, so that an entry with a = 0 takes that code."""
     target = unpack(code)
@@ -1934,6 +2008,7 @@ BUILDERS = {
     "floor": build_floor,
     "stability": build_stability,
     "sweeps": build_sweeps,
+    "depth": build_depth,
 }
 
 

@@ -963,10 +963,10 @@ period) leave them far from the setup limit.
 Floorplan
 ---------
 
-The core is a rectangle at 1.6:1 whose area makes the synthesized cells
-and the ten macros fill 53% of it. The flow derives it from the netlist
-(``flow/floorplan.py``), so the figure follows synthesis, and the RTL
-freeze below fixes it.
+The core is a rectangle at 1.6:1 whose area made the synthesized cells of
+the frozen RTL and the ten macros fill 53% of it. The RTL freeze below
+fixed it at 270.0 by 168.75 um, and ``flow/floorplan.py`` keeps it for
+every later netlist, which must fill it to 53% within one point.
 
 ================================ ================================================
 Size                             Derivation
@@ -987,7 +987,9 @@ die                              276.912 by 173.070 um, 47,925.2 um2
 ================================ ================================================
 
 Rounding up to whole rows and sites leaves the utilization at 52.90%, and
-the floorplan reports of R07 and R09 give exactly this core and die. After
+the floorplan reports of R07 and R09 give exactly this core and die. The
+loop arithmetic of release 1.6 takes the cells from 10,031.4 um2 (R23) to
+10,105.7 um2, which with the macros fill 53.01% of the same core. After
 routing, with the clock tree and the hold buffers, cells and macros fill
 59% of the core (R07, R09). The die stays under the outline of 47,926 um2
 that the sign-off limits fix.
@@ -1051,13 +1053,9 @@ because the kit's via arrays break V6, V7 and V8 spacing at the default.
 RTL freeze
 ----------
 
-The RTL was frozen at commit 7e005ff, and runs R02 to R22 were built from
-that RTL. One change has been made since, for a failing test: commit
-ff1ed85 clamps each part of a notch zero to -2047..2047 in
-``rtl/icu_rotator.sv`` (interface document, Retune, step 4), and run R23
-and every later run are built from it. ``tb/`` and ``design.json`` are
-unchanged since 7e005ff. An RTL change needs a reason from a report, a
-review finding or a failing test, and that reason is named in its commit.
-The timing misses found after routing (see the run records) are worked in
-the flow, by Vt swaps, hold repair and clock-tree work, and have not called
-for an RTL change.
+Release 1.6 is built from the RTL of commit 74c8305, and so is every run
+from R24 on. An RTL change needs a reason from a report, a review finding
+or a failing test, and that reason is named in its commit. The timing
+misses found after routing (see the run records) are worked in the flow,
+by Vt swaps, hold repair and clock-tree work, and have not called for an
+RTL change.

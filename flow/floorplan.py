@@ -13,6 +13,12 @@ ASPECT_RATIO = 1.6
 SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.27
 
+# Core fixed at RTL freeze: 625 rows of 5,000 sites, sized for 53% from the frozen netlist. A later RTL change
+# keeps it, and its netlist must fill it to 53% within a point.
+CORE_WIDTH = 5000 * SITE_WIDTH
+CORE_HEIGHT = 625 * ROW_HEIGHT
+UTILIZATION_TOLERANCE = 0.01
+
 # The die keeps the core's aspect ratio: 8 rows above and below, 64 sites left and right.
 MARGIN_Y = 8 * ROW_HEIGHT
 MARGIN_X = ASPECT_RATIO * MARGIN_Y
@@ -112,11 +118,14 @@ def main():
     block = design.getBlock()
     run = design.evalTclString
 
-    # Size the core from the netlist
+    # Keep the frozen core and check the netlist's fill of it
     cell_area, macro_area = netlist_area(block)
-    core_area = (cell_area + macro_area) / UTILIZATION
-    core_height = snap(math.sqrt(core_area / ASPECT_RATIO), ROW_HEIGHT, up=True)
-    core_width = snap(ASPECT_RATIO * core_height, SITE_WIDTH, up=True)
+    core_width = CORE_WIDTH
+    core_height = CORE_HEIGHT
+    fill = (cell_area + macro_area) / (core_width * core_height)
+    if abs(fill - UTILIZATION) > UTILIZATION_TOLERANCE:
+        sys.exit(f"floorplan: the netlist fills {100 * fill:.2f}% of the frozen core, outside "
+                 f"{100 * UTILIZATION:.0f} +- {100 * UTILIZATION_TOLERANCE:.0f}%")
     core = (MARGIN_X, MARGIN_Y, MARGIN_X + core_width, MARGIN_Y + core_height)
     die = (0.0, 0.0, core[2] + MARGIN_X, core[3] + MARGIN_Y)
     run("initialize_floorplan -site asap7sc7p5t"

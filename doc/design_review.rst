@@ -70,14 +70,17 @@ Where the tests run
 Tests                                   Command                   Last recorded result
 ======================================= ========================= =============================================
 bench runs (``test=...``), all twelve   ``make bench``            pass in the sign-off bench check of R07, R09,
-                                                                  R21, R22 and R23
+                                                                  R21 to R25
+depth run of the bench (``test=depth``) ``make bench-depth``;     passes in the own checks of R24 and R25; an
+                                        ``make bench`` as an      extra bench in their coverage and mutant
+                                        extra bench               checks, not in the bench check
 model checks (``tests/test_model_*``)   ``make test-model``       run by ``make test`` in CI; no run record
                                                                   lists them
 map unit bench on the kit's SRAM model  ``tests/unit/map/run.py`` ``make test-unit`` leaves out ``--kit``, so
                                         ``--kit``                 this case runs only when you ask for it
-four-state run from power-on            ``make check-four-state`` pass in R07, R09, R21, R22, R23 (602 cycles)
+four-state run from power-on            ``make check-four-state`` pass in R07, R09, R21 to R25 (602 cycles)
 clock gate bench (``tests/gating/``),   ``make bench``            both runs pass in the sign-off checks design,
-``test=release`` and ``test=reset``                               bench, coverage and mutants of R18, R21 to R23
+``test=release`` and ``test=reset``                               bench, coverage and mutants of R18, R21 to R25
 ======================================= ========================= =============================================
 
 Surviving mutants
@@ -90,8 +93,17 @@ so did R21 (release 1.3), R22 (release 1.4) and R23 (release 1.5). The
 ``--release`` runs of R21 and R22 name survivors 10, 21, 92, 103 and 108.
 R23's ``--release`` run proved control mutant 92 equivalent, drew mutant
 110 in its place, and names survivors 10, 21, 103, 108 and 110; it still
-catches 28 of 30 and 17 of 20. Mutants 21, 103 and 108 survive in all of them, as they did in R07 and R09. None of them changes an output
-of the block, so no bench test can kill them, and each has a formal check
+catches 28 of 30 and 17 of 20. Release 1.6's loop arithmetic took one
+mutant out of the draw (in the increment that rounded the old loop
+product), so the mutants after it moved down by one, 21 to 20, and a new
+mutant 31 (the Booth encoding of ``zr``) joined it. R24 and R25 catch 28
+of 30 and 18 of 20 with the extra benches and name survivors 20, 31, 103
+and 108. R25's ``--release`` run proves 92 equivalent again, draws 110,
+catches 27 of 30 and 17 of 20 by the design's own bench, and names
+survivors 10, 20, 31, 103, 108 and 110. Mutant 20 (21 before), 103 and 108
+survive in every run since R07, and 31 in every run of release 1.6. None
+of them changes an output of the block, so no bench test can kill them,
+and each has a formal check
 of its own in ``tests/formal/`` that compares the design with the mutated
 design in a miter, with ``scan_en`` low.
 
@@ -116,16 +128,18 @@ Mutant Class   Place                            Mutation
 10     all     ``rtl/icu_sram.sv``, line 26     ``~rst_q_n`` inverted in
                                                 ``read_en | write_en | ~rst_q_n``
                                                 (``u_map_1.g_macro[0].u_sram.u_macro_gate``)
-21     all     ``rtl/icu_rotator.sv``, line 55  bit 8 of ``a ^ b`` stuck at 0 in
+20     all     ``rtl/icu_rotator.sv``, line 55  bit 8 of ``a ^ b`` stuck at 0 in
                                                 ``propagate_bits[i] & generate_bits[i-span]``
                                                 (``u_rotator.square_next``)
+31     all     ``rtl/icu_notch_section.sv``,    ``~(mid & low)`` stuck at 1 in the Booth
+               line 114                         encoding of ``zr`` (``zr_digits`` of section 0)
 92     control ``rtl/icu_peak_tracker.sv``,     ``delay_busy`` stuck at 1
                line 226                         (``g_tracker[2].u_tracker``)
 103    control ``rtl/icu_notch_section.sv``,    bit 0 of a constant inverted in
-               line 525                         ``!rst_q_n || clear_hit[c] || !bank_write``
+               line 540                         ``!rst_q_n || clear_hit[c] || !bank_write``
                                                 (``keep_q`` of a channel's bank)
 108    control ``rtl/icu_notch_section.sv``,    ``|kill_s1`` stuck at 0 (``s2_measure``)
-               line 831
+               line 846
 110    control ``rtl/icu_peak_tracker.sv``,     ``~pipe_busy`` stuck at 1
                line 351                         (``g_tracker[0].u_tracker.reset_slow``)
 ====== ======= ================================ ==============================================
@@ -137,31 +151,37 @@ Mutant    Check and recorded result               Outcome
           both runs: macro clock rose with        rises with ``ce_in`` low in its first idle cycle
           ``ce_in`` low outside reset, cycle      after reset. Every run of the design's bench
           265 of ``release``, 261 of ``reset``)   passes on this mutant.
-21        ``tests/formal/rotator_square_next``    equivalent at the ports of ``icu_rotator`` for
-          (17 of 17 tasks pass, 2,504 s)          every input sequence after reset. A control
-                                                  mutation of bit 11 fails 8 of 17 tasks.
+20        ``tests/formal/rotator_square_next``    equivalent at the ports of ``icu_rotator`` for
+          (17 of 17 tasks pass, 2,504 s, on the   every input sequence after reset. A control
+          rotator of release 1.5, which release   mutation of bit 11 fails 8 of 17 tasks.
+          1.6 keeps)
+31        ``tests/formal/notch_booth_zero``       equivalent: no product of the section changes
+          (3 of 3 lemmas proved, 16 s)            (see below). A control mutation (the negate bit
+                                                  held at 0) fails both row lemmas.
 92        ``gladstone_icu_gating_tb`` (fail in    caught. Tracker 2's delay gate clocks in cycle 5,
           both runs: delay gate clocked with no   after reset, with no release pulse in its delay
           release pulse, cycle 5)                 line. Every run of the design's bench passes on
                                                   this mutant.
 103       ``tests/formal/notch_section_keep``     equivalent at the ports of ``icu_notch_section``
-          (pass, 875 s)                           only under the rule that every swap of channel 2
+          (pass, 913 s)                           only under the rule that every swap of channel 2
                                                   follows a write of its shadow bank. Without the
-                                                  rule the check fails.
+                                                  rule the check fails (61 s), and so does a
+                                                  control mutation (9 s).
 103       ``tests/formal/retune_rule``            the rule itself, at both sections' ports in the
           (pass: rule and lemmas by k-induction   whole block with the trackers of the other
-          at depth 30 in 10 s, rotator bound      channels, the detector and the peak choice cut
-          565 s, 573 s in all)                    to free inputs, with ``rst_n`` held low for two
+          at depth 30 in 9 s, rotator bound       channels, the detector and the peak choice cut
+          460 s, 467 s in all)                    to free inputs, with ``rst_n`` held low for two
                                                   cycles or more. With ``notch_section_keep`` this
                                                   makes the mutant equivalent at the block's
                                                   ports. A control mutation (ready 4 cycles after
-                                                  the commit) fails the rule at both sections
-                                                  (steps 23 and 27) and eight lemmas from step 15
-                                                  (535 s).
+                                                  the commit) fails the rule with its lemmas
+                                                  (416 s; on release 1.5's RTL it failed the rule
+                                                  at both sections, steps 23 and 27, and eight
+                                                  lemmas from step 15).
 108       ``tests/formal/notch_section_measure``  equivalent at the ports of ``icu_notch_cascade``.
-          (7 of 7 tasks pass, 780 s)              A control mutation fails 1 of 7 tasks.
-110       none                                    not caught and not proved: a survivor of R23's
-                                                  ``--release`` draw (see below).
+          (7 of 7 tasks pass, 830 s)              A control mutation fails 1 of 7 tasks.
+110       none                                    not caught and not proved: a survivor of the
+                                                  ``--release`` draws of R23 and R25 (see below).
 ========= ======================================= ==================================================
 
 Mutant 103 cannot be killed by a bench test either. A swap reaches a
@@ -181,9 +201,26 @@ Without it the induction does not close, and its counterexample has a
 one-cycle reset in which the exit pulse of a swap in the last section
 outlives the tracker's reset.
 
+Mutant 31 turns the Booth digit 111 of ``zr``, whose value is zero, into
+a negated zero. Its row, the complement of a zero magnitude below an
+inverted top bit, is one less than the zero row at the digit's weight, and
+its sign bit adds one to the correction row there, so every sum of rows,
+and with it every product, is unchanged. ``tests/formal/notch_booth_zero``
+proves with yosys ``sat``, on the section's own functions, that with every
+other digit held at zero the thirteen rows of ``product_rows`` add to the
+same value under either encoding, at the loop width (11 s) and the feed
+width (6 s), and that ``fast_add`` is a plain sum. The remaining steps are
+argued, not proved by a tool. Row j takes only digit j, and the
+correction bits of digit j sit at bits 2j and 2j + 1, where both offsets
+are zero, so the full sum is the sum of the single-digit ones. The
+carry-save tree (``compress``) keeps the sum of its rows modulo 2^33,
+because each 3:2 step writes a + b + c as (a ^ b ^ c) + 2 maj(a, b, c). A
+direct miter of the four products was left undecided by ``sat`` after
+1,800 s, and one of the sums of all thirteen rows after 1,200 s.
+
 The ``.txt`` beside each script holds its recorded result and is written by
-the script with ``--record``. Each proof takes 9 to 55 minutes and is not
-run in CI. R09 also lists mutants 10 and 110 as survivors.
+the script with ``--record``. Each proof takes from 16 s to 55 minutes, and
+none runs in CI. R09 also lists mutants 10 and 110 as survivors.
 
 Mutant 110 lets a channel's deferred tracker reset (``reset_slow``) fire
 while a record of the channel or its two following phases are in the

@@ -12,10 +12,11 @@ bits of ``s_eq``, also reach clock-gate enables within the same budget (see
 `Port budgets`_). Neither stream has backpressure. The streams
 themselves are specified in the interface document.
 
-Release 1.5 of the block is signed off, with the limits that `Sign-off and
+Release 1.6 of the block is signed off, with the limits that `Sign-off and
 its limits`_ lists. Each figure
-below names its run. R23 is the ``make signoff`` run from a clean checkout
-of commit 71ae49b, which is release 1.5, R22 one of commit f80e6f8, which
+below names its run. R25 is the ``make signoff`` run from a clean checkout
+of commit 8536f55, which is release 1.6, R23 one of commit 71ae49b, which
+is release 1.5, R22 one of commit f80e6f8, which
 is release 1.4, R21 one of commit 14517ae, which
 is release 1.3, R18 one of commit 30fae38, which
 built release 1.2, R14 one of release 1.1 (commit
@@ -33,28 +34,30 @@ only). The jitter and skew that your clock brings to the block's pin must
 fit in that uncertainty. Scan shift uses the same pin at 100 MHz (10 ns).
 
 The block carries its own clock tree from ``clk`` to 10,152 functional clock
-pins (R07 to R23) and, from release 1.4, the spare flops' clock pins (158
-in R23). Every port budget counts from the mean clock arrival at the block's
+pins (R07 to R23; 10,280 in R25, whose notch sections hold 128 more
+flops) and, from release 1.4, the spare flops' clock pins (170 in R25). Every port budget counts from the mean clock arrival at the block's
 registers, not from the pin. Treat ``clk`` as a sink with the mean
 insertion delay below, and balance your tree so that the chip registers
 that talk to the block see the edge when the block's registers see it on
-average. Sign-off holds the 183 port registers (R07 to R23) within
+average. Sign-off holds the port registers (183 in R07 to R23, 182 in
+R25) within
 47.05 ps (5% of the period) of that mean at every corner.
 
 ====== ============== ===================== ======================== =======================
 Corner Conditions     Mean arrival at the   Earliest and latest      Port registers from
-                      registers (R23)       clock pin, rising (R23)  the mean, worst (R23)
+                      registers (R25)       clock pin, rising (R25)  the mean, worst (R25)
 ====== ============== ===================== ======================== =======================
-SS     0.63 V, 100 C  356.0 ps              263.0 to 419.1 ps        17.8 ps
-TT     0.70 V, 25 C   271.6 ps              202.9 to 314.4 ps        11.3 ps
-FF     0.77 V, 0 C    223.4 ps              168.7 to 255.5 ps        8.8 ps
+SS     0.63 V, 100 C  371.4 ps              264.6 to 482.8 ps        22.6 ps
+TT     0.70 V, 25 C   284.0 ps              205.7 to 366.0 ps        14.1 ps
+FF     0.77 V, 0 C    234.1 ps              172.0 to 299.4 ps        11.6 ps
 ====== ============== ===================== ======================== =======================
 
 The mean arrival is the sign-off command's ``clock_arrival_clk_func_*``
 figure, and the earliest and latest clock pins are the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk`` in the
-Liberty view of each corner. Release 1.5's mean lies within 4 ps of
-release 1.4's (R22: 360.0, 274.5 and 225.8 ps). Release 1.4's trunk has two
+Liberty view of each corner. Release 1.6's mean lies 15.4 ps later at
+SS than release 1.5's (R23: 356.0, 271.6 and 223.4 ps), which lay within
+4 ps of release 1.4's (R22: 360.0, 274.5 and 225.8 ps). Release 1.4's trunk has two
 more stages than release 1.3's (a riser and the spine repeaters), which put
 the mean 41 ps later at SS (R21: 318.8, 244.7 and 202.0 ps), so a chip tree
 balanced to release 1.3 must be balanced again. The trunk of release 1.3 took the mean
@@ -180,41 +183,43 @@ only.
 
 ============================ ============ =========== ======== =====================
 Load (bench run)             Standard     Share of    Limit    SRAM estimate
-                             cells (R23)  full load            (R23)
+                             cells (R25)  full load            (R25)
 ============================ ============ =========== ======== =====================
-full (``test=workload``)     29.751 mW    100%                 15.0 mW
-two of five channels         11.771 mW    39.6%       55%      8.5 mW
+full (``test=workload``)     30.805 mW    100%                 15.0 mW
+two of five channels         12.177 mW    39.5%       55%      8.5 mW
 (``test=partial``)
-idle, packet path alive      3.209 mW     10.8%       14%      5.9 mW
+idle, packet path alive      3.378 mW     11.0%       14%      5.9 mW
 (``test=idle``)
 ============================ ============ =========== ======== =====================
 
 The spare cells and their clock cells (the delay and leaf cell in front
-of each group's flops) take 0.430 mW of each load in R23 (79 groups),
-0.353 mW of it internal power of the running spare clocks and 1.6 uW
+of each group's flops) take 0.462 mW of each load in R25 (85 groups),
+0.380 mW of it internal power of the running spare clocks and 1.8 uW
 leakage; the wire from each tap to a spare leaf is in the tap buffer's
-switching power and not apart. R22 (82 groups) gave 30.066 mW, 39.4% and
-10.6%; R21 had no spares: 29.359 mW, 38.0% and 8.6%.
+switching power and not apart. R23 (release 1.5, 79 groups) gave 29.751
+mW, 39.6% and 10.8%, and R22 (82 groups) 30.066 mW, 39.4% and 10.6%; R21
+had no spares: 29.359 mW, 38.0% and 8.6%.
 
 The SRAM figures are estimates from the typical-only model and are not in
 the shares. The workload is taken at full access, ten macros at 1.5 mW
 each. The other loads are scaled by the share of cycles in which the
 macros' ``ce_in`` is high against the workload's (22.5% for the workload,
-12.7% for two channels and 8.8% at idle, in R21, R22 and R23). At idle those accesses are the
+12.7% for two channels and 8.8% at idle, in R21 to R25). At idle those accesses are the
 map clear after reset, so a longer idle period would lower that figure.
 The macro's own Liberty model gives 7.798, 4.959 and 3.806 mW for the three
 loads (R07), which is also an estimate.
 
-The sign-off command's own figure for R23 is 52.5 mW on ``test=workload``
-in ``func`` at TT (R22: 52.8 mW; R21: 52.1 mW; R18: 55.7 mW), of which
-6.70 mW is the clock network (R22: 6.81 mW; R21: 6.35 mW; R18: 9.76 mW,
-with release 1.2's tree). It holds 29.6 mW of standard cells and 22.8 mW of
+The sign-off command's own figure for R25 is 53.5 mW on ``test=workload``
+in ``func`` at TT (R23: 52.5 mW; R22: 52.8 mW; R21: 52.1 mW; R18: 55.7 mW),
+of which 6.93 mW is the clock network (R23: 6.70 mW; R22: 6.81 mW; R21:
+6.35 mW; R18: 9.76 mW, with release 1.2's tree). It holds 30.7 mW of
+standard cells and 22.8 mW of
 macros, which is the 7.8 mW of the macro's Liberty model and the 15.0 mW
 that the limits add at 1.5 mW per macro, and the command marks it an
 estimate for that reason.
 
 The block's share of the static IR drop is 3% per rail, with 1.5 mW per
-SRAM. R23 measured 0.83% (5.80 mV) on ``VDD`` and 0.81% (5.69 mV) on
+SRAM. R25 measured 0.85% (5.95 mV) on ``VDD`` and 0.82% (5.72 mV) on
 ``VSS``, with ideal supplies at the M9 straps. Your grid's drop up to those
 straps adds to the block's, so keep 3% of your budget for the block.
 
@@ -307,13 +312,13 @@ signoff`` builds both.
 =============================== ==============================================================
 File                            Content
 =============================== ==============================================================
-``gladstone_icu.lef``           abstract of 276.912 by 173.070 um with 187 pins (R07 to R23),
+``gladstone_icu.lef``           abstract of 276.912 by 173.070 um with 187 pins (R07 to R25),
                                 which are 74 signal pins on M4 (west and east), 111 on M5
                                 (north and south), and ``VDD`` and ``VSS`` on M9, with
                                 obstructions on M1 to M9 over the whole outline
 ``gladstone_icu.v``             netlist of the routed block without filler, decap and tap cells
                                 (every master of type spacer, well tap, antenna or end cap is
-                                left out); R23's holds none
+                                left out); R25's holds none
 ``gladstone_icu_slow.lib``,     timing model at SS, TT and FF: ``clk`` with its earliest and
 ``gladstone_icu_typical.lib``,  latest clock tree path, setup and hold of every input and
 ``gladstone_icu_fast.lib``      clock to output of every output, from the ``func`` SDC without
@@ -353,7 +358,7 @@ A metal-only change, for a fix found once the base masks are made, works
 on the release's own layout:
 
 1. Start from the release's base-layer view,
-   ``runs/r23_base_layers.def.gz``: the final DEF of the release run
+   ``runs/r25_base_layers.def.gz``: the final DEF of the release run
    without its wiring (``scripts/base_view.py``, from
    ``build/flow/final.def``). A rebuild on another machine repeats the
    flow exactly only up to global route, so the committed view, not a
@@ -362,12 +367,12 @@ on the release's own layout:
    .. code-block:: toml
 
       [frozen]
-      start = "build/start/r23_base_layers.def"
+      start = "build/start/r25_base_layers.def"
       keep = ["base_layers"]
 
    so that every cell, fill and tap of the change stands where the
    release has it. Sign-off's ``frozen`` check with this entry passes on
-   R23's own build (a run of that check alone, 127 s).
+   R25's own build (a run of that check alone, 100 s).
 2. Synthesize the changed RTL, and map the difference onto spare cells of
    the groups nearest the changed logic: a flop for each new register bit,
    an ``AO22`` with an ``INV`` for each 2:1 mux, the logic gates for the
@@ -383,19 +388,25 @@ on the release's own layout:
 Sign-off and its limits
 -----------------------
 
-* Release 1.5 (commit 71ae49b) is built by R23, one uninterrupted ``make
+* Release 1.6 (commit 8536f55) is built by R25, one uninterrupted ``make
   signoff`` from a clean checkout of that commit, which gives SIGNOFF PASS
   (27 checks passed), and the sign-off command with ``--release`` on the
   same build gives SIGNOFF PASS (28 checks passed). DRC also ran on four
   more draws of windows of that build (``--seed 11`` to ``14``): each
-  passes, and with the default draw they cover 256 of the die's 504
-  windows. Release 1.4 (commit f80e6f8, run R22) and release 1.3 (commit
-  14517ae, run R21) were SIGNOFF PASS with and without ``--release``;
-  release 1.2 (commit a5ed3a4, run R18) with release 1.2's tree builder.
-* The worst hold is +5.03 ps at FF and the worst setup +20.0 ps at SS
-  (R23), after one SLVT and eight RVT swaps in the ECO.
+  passes, and with the default draw they cover 260 of the die's 504
+  windows.
+  Release 1.5 (commit 71ae49b, run R23), release 1.4 (commit f80e6f8, run
+  R22) and release 1.3 (commit 14517ae, run R21) were SIGNOFF PASS with and
+  without ``--release``; release 1.2 (commit a5ed3a4, run R18) with release
+  1.2's tree builder.
+* The worst hold is +5.08 ps at FF and the worst setup +20.8 ps at SS
+  (R25), with no ECO change (R23: +5.03 and +20.0 ps after one SLVT and
+  eight RVT swaps).
+* The block carries 2,512 hold buffers (R25), over the project's target
+  of 2,500 (R23: 1,943).
 * The clock tree is the planned trunk of the specification (Clock trunk),
-  with a mean insertion delay of 356 ps at SS (release 1.4: 360.0 ps;
+  with a mean insertion delay of 371.4 ps at SS (release 1.5: 356 ps;
+  release 1.4: 360.0 ps;
   release 1.3: 318.8 ps; release 1.2: 587.8 ps). Balance your tree to the clock table above.
 * Power and IR drop through the SRAMs rest on the typical-only macro model
   and are estimates, and so is SRAM timing, which carries a 10% derate in

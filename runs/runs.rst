@@ -160,4 +160,23 @@ R23   71ae49b   make signoff      +20.0 ps   0           +17.1 ps SS, 0         
                 SIGNOFF PASS;
                 --release
                 PASS)
+T34   74c8305   flow of the mend  +6.1 ps    0           +9.0 ps FF   not run   not   not read     r25_release_1_6.rst
+      (work     in a side folder, (tree      (tree       (tree stage)             run
+      tree)     stopped at the    stage)     stage)
+                clock tree when
+                R24 started
+R24   c5deae1   make signoff      +14.6 ps   0           +13.3 ps SS, 0         0     25,963       r25_release_1_6.rst
+                (clean checkout,                         +4.13 ps FF
+                one pass;
+                SIGNOFF FAIL on
+                the die area
+                goal alone,
+                48,075 um2)
+R25   8536f55   make signoff      +20.8 ps   0           +23.7 ps SS, 0         0     26,005       r25_release_1_6.rst
+                (clean checkout,                         +5.08 ps FF
+                one uninter-
+                rupted pass;
+                SIGNOFF PASS;
+                --release
+                PASS)
 ===== ========= ================= ========== =========== ============ ========= ===== ============ =========================

@@ -702,7 +702,7 @@ loop multiplier P = zY  same                        The Booth digits of the new 
 feed multiplier F = zx  same                        The same zero digits, and x and k held in      ``s1_valid && s1_form``
                                                     ``s2_x_*`` and ``s2_k`` by
                                                     ``u_s2_operand_gate``.
-final add, scale, shift same                        ``m1_*``, ``m2_*`` and ``m3_*`` held by        ``s2_form``, ``m1_valid``,
+P add, shift, subtract  same                        ``m1_*``, ``m2_*`` and ``m3_*`` held by        ``s2_form``, ``m1_valid``,
                                                     ``u_m1_gate``, ``u_m2_gate`` and               ``m2_valid``
                                                     ``u_m3_gate``.
 magnitude, accumulator  same                        ``s2_removed_*``, ``s3_*`` and ``s4_*`` held   ``s1_valid && s1_measure``,
@@ -767,8 +767,8 @@ SRAM input hold                  50 ps at every corner
 sample input and output          330 ps and 375 ps of the period outside the block
 error input and erasure output   470 ps and 425 ps outside the block
 port register window             47.05 ps from the mean clock arrival, every corner
-notch loop                       five registers: y, two multiplier stages, combine,
-                                 scale and shift, subtract
+notch loop                       five registers: y, two multiplier stages, shift and
+                                 subtract, add into ``G``
 sample path                      ``L_SMP`` = 2 N + 2 registers, 14 at six sections
 erasure path                     ``L_ERS`` = 6 registers (S0 to S5)
 ================================ ==========================================================
